@@ -387,23 +387,33 @@ foreach side {west south} spine_net [list [[[lindex $west_spine 0] findITerm Y] 
 # buffers when it has more leaves than it can drive, so that no gated
 # register is more than two buffers below its gate. Registers are split
 # into compact groups by halving the longer side at the count's share.
+# A leaf group is halved again while its longer side exceeds leaf_span:
+# sparse registers (the halfband delay lines) otherwise gave a leaf of 16
+# flops over 35 x 63 um, and 63 ps of clock slew at the typical corner
+# against the limit of 60 (signoff-2).
 set leaf_size 16
+set leaf_span 40.0
 set gate_fanout 8
 set branch_fanout 12
-proc split_points {items size} {
+proc split_points {items size {span 0}} {
     set count [llength $items]
     set parts [expr {int(ceil(double($count) / $size))}]
-    if {$parts <= 1} {
-        return [list $items]
-    }
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$parts <= 1} {
+        if {$span <= 0 || $count < 2 || max($width, $height) <= [um $span]} {
+            return [list $items]
+        }
+        set parts 2
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $index $items]
     set low_parts [expr {$parts / 2}]
     set cut [expr {round(double($count) * $low_parts / $parts)}]
-    return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $size] \
-        [split_points [lrange $sorted $cut end] $size]]
+    return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+        [split_points [lrange $sorted $cut end] $size $span]]
 }
 proc drive_groups {prefix groups master} {
     set inputs {}
@@ -437,7 +447,7 @@ foreach gate $gates {
     }
     incr gate_index
     set size [expr {max($leaf_size, int(ceil(double([llength $items]) / ($gate_fanout * $branch_fanout))))}]
-    set leaves [drive_groups clock_gate_${gate_index}_leaf [split_points $items $size] $leaf_master]
+    set leaves [drive_groups clock_gate_${gate_index}_leaf [split_points $items $size $leaf_span] $leaf_master]
     incr leaf_count [llength $leaves]
     if {[llength $leaves] > $gate_fanout} {
         set leaves [drive_groups clock_gate_${gate_index}_branch [split_points $leaves $branch_fanout] $branch_master]
