@@ -82,13 +82,15 @@ liberty: spef
 views: gds lef netlist sdc spef liberty
 
 # Full rebuild, sign-off and the project's own checks
+# SIGNOFF_ARGS passes more options to the sign-off run, such as --record.
+SIGNOFF_ARGS ?=
 # Every check runs even when one before it fails, and the target fails if
 # any did.
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/prach || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/prach || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) vt-mix || status=1; \
 	$(MAKE) clock-report CLOCK_ODB=$(PRACH_BUILD)/$(FINAL).odb CLOCK_SPEF=$(VIEWS_DIR)/prach.spef || status=1; \
