@@ -13,6 +13,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 source flow/scripts/release.tcl
+# The held cells are kept by name, since the round may remove some of them
+# (padding buffers of the clock tree)
+set held_names [lmap inst $held_cells {$inst getName}]
 
 # Take out the fill and start incremental routing
 remove_fillers
@@ -62,10 +65,38 @@ if {$edits ne ""} {
     puts "ECO edits: early launch and late capture clocks, then timing repair"
     source flow/scripts/useful_skew.tcl
     set ::skew_index 0
-    puts "ECO: [advance_launch_leaves 10.0 10.0 3] pads removed above launching leaves"
-    puts "ECO: [delay_capture_leaves 10.0 10.0 3] delay buffers above capturing leaves"
+
+    # The clocks move for setup alone; the hold repair below then mends
+    # the short paths that the move takes below the hold margin. On 6_final
+    # of route-2 the launching flops of the CIC sums had 330 ps of setup
+    # slack at their own inputs but only 17 to 46 ps of hold at their
+    # outputs, mostly scan links, so a test that kept hold moved nothing.
+    puts "ECO: [advance_launch_leaves 10.0 {} 4] pads removed above launching leaves"
+    puts "ECO: [delay_capture_leaves 10.0 {} 3] delay buffers above capturing leaves"
     report_slack "Slack after moving the clocks of failing paths"
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_last_gasp
+
+    # Rebuffering builds its trees from the global routes, and a net whose
+    # routes miss a pin that antenna repair added stops it (RSZ-0074 on
+    # 6_final of route-2). Repair then goes on without new buffers.
+    if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_last_gasp} message]} {
+        puts "ECO: setup repair stopped ($message), repairing again by sizing only"
+        repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_last_gasp \
+            -skip_buffering -skip_gate_cloning
+    }
+    report_slack "Slack after setup repair"
+
+    # The failing paths that remain get clock moves of their own flops,
+    # and sizing once more
+    lassign [move_failing_flops 10.0 3] delayed advanced
+    puts "ECO: $delayed capturing flops delayed, $advanced launching flops taken off their leaf"
+    report_slack "Slack after moving the clocks of single flops"
+    puts "ECO: [swap_failing_flops 10.0 2] flops on paths under 10 ps swapped to SLVT"
+    report_slack "Slack after the flop swaps"
+    if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 3 -skip_last_gasp \
+            -skip_buffering -skip_gate_cloning} message]} {
+        puts "ECO: second setup repair stopped ($message)"
+    }
+    report_slack "Slack after the second setup repair"
     repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 }
 
@@ -153,15 +184,16 @@ source flow/scripts/fill.tcl
 source flow/scripts/names.tcl
 separate_net_names $block
 
-# Report the result on the new routes
-estimate_parasitics -global_routing
-report_slack "Slack after the ECO, on global route estimates"
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+# The routed result is judged on extracted parasitics by sign-off. A
+# global-route estimate here would time the rebuilt clock nets far from
+# their wires (hold read -111 ps on it where the round had left +8 ps).
 report_design_area
 
-foreach inst $held_cells {
-    $inst setDoNotTouch 1
+foreach name $held_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setDoNotTouch 1
+    }
 }
 write_db $::env(STAGE_OUTPUT)
 write_verilog $build/$stage.v

@@ -1,10 +1,29 @@
 # Late capture clocks for setup
 
+# Put a delay buffer of the given master in front of one clock input
+# (a leaf buffer's or a flop's), at that input's place
+proc insert_clock_delay {input master} {
+    set block [ord::get_db_block]
+    lassign [$input getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $master clock_skew_[incr ::skew_index]]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block clock_skew_[set ::skew_index]_net]
+    $delay_net setSigType CLOCK
+    set upstream [$input getNet]
+    $input disconnect
+    $input connect $delay_net
+    [$buffer findITerm Y] connect $delay_net
+    [$buffer findITerm A] connect $upstream
+}
+
 # Delay the clock of leaves that capture failing setup paths
 # A leaf buffer gets one SLVT delay buffer ahead of its input when every
 # flop on the leaf can afford 20 ps, more than the buffer's delay at either
 # corner: the paths that its flops launch keep the setup margin, and their
-# data and scan inputs keep the hold margin. Leaves behind a gate alone are
+# data and scan inputs keep the hold margin. An empty hold margin leaves hold
+# out of the test, for a round that repairs hold afterwards: a hold miss is
+# mended by a buffer on the short path, a setup miss on a carry chain is not. Leaves behind a gate alone are
 # left out, since the gate's own enable check would move too. Each round
 # times the design again, so a leaf can take more than one buffer. The new
 # clock nets carry no parasitics until they are routed.
@@ -54,6 +73,9 @@ proc delay_capture_leaves {setup_margin hold_margin rounds} {
                     break
                 }
                 foreach {pin_name kind} {QN slack_max D slack_min SI slack_min} {
+                    if {$kind eq "slack_min" && $hold_margin eq ""} {
+                        continue
+                    }
                     set slack [get_property [get_pins [$flop getName]/$pin_name] $kind]
                     if {![string is double -strict $slack]} {
                         continue
@@ -68,17 +90,7 @@ proc delay_capture_leaves {setup_margin hold_margin rounds} {
             if {$headroom eq "" || $headroom < $step} {
                 continue
             }
-            lassign [$input getAvgXY] found x y
-            set buffer [odb::dbInst_create $block $master clock_skew_[incr ::skew_index]]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set delay_net [odb::dbNet_create $block clock_skew_[set ::skew_index]_net]
-            $delay_net setSigType CLOCK
-            set upstream [$input getNet]
-            $input disconnect
-            $input connect $delay_net
-            [$buffer findITerm Y] connect $delay_net
-            [$buffer findITerm A] connect $upstream
+            insert_clock_delay $input $master
             incr added
         }
         incr total $added
@@ -97,7 +109,7 @@ proc delay_capture_leaves {setup_margin hold_margin rounds} {
 # The padding nearest above the launching flop's leaf is removed when every
 # clock pin below it can afford 20 ps earlier: the setup of the paths it
 # captures keeps the setup margin, and the hold of the paths it launches
-# keeps the hold margin.
+# keeps the hold margin, unless the hold margin is empty (see above).
 proc sinks_under {iterm} {
     set inst [$iterm getInst]
     if {![string match BUF* [[$inst getMaster] getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
@@ -165,6 +177,9 @@ proc advance_launch_leaves {setup_margin hold_margin rounds} {
                     break
                 }
                 foreach {pin_name kind} {D slack_max SI slack_max QN slack_min} {
+                    if {$kind eq "slack_min" && $hold_margin eq ""} {
+                        continue
+                    }
                     set slack [get_property [get_pins [$sink getName]/$pin_name] $kind]
                     if {![string is double -strict $slack]} {
                         continue
@@ -198,4 +213,137 @@ proc advance_launch_leaves {setup_margin hold_margin rounds} {
         }
     }
     return $total
+}
+
+# Clock moves of single flops
+
+# Leaf moves serve only where every flop on a leaf can afford them. The
+# flops of the failing paths that remain are moved one at a time: a
+# capturing flop gets a delay buffer of its own in front of its clock pin,
+# and a launching flop is taken off its leaf buffer onto the net that feeds
+# that buffer. A flop is moved only when the setup of the paths it launches
+# (for a later clock) or captures (for an earlier one) keeps the setup
+# margin after the step; hold is left to the repair that follows. Paths
+# count as failing below the setup margin, so that the moves leave it. A clock
+# gate is never skipped, since the flop would then lose its gating.
+
+# The end and start flops of setup paths with less slack than the limit
+# (ps), as lists of database instances
+proc failing_flops {limit} {
+    set ends {}
+    set starts {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $limit] {
+        set end [get_property $path endpoint]
+        if {![get_property $end is_port]} {
+            lappend ends [sta::sta_to_db_inst [get_cells -of_objects $end]]
+        }
+        set start [get_property $path startpoint]
+        if {![get_property $start is_port]} {
+            lappend starts [sta::sta_to_db_inst [get_cells -of_objects $start]]
+        }
+    }
+    return [list [lsort -unique $ends] [lsort -unique $starts]]
+}
+
+# Least setup slack on the given pins of a flop, less the margin
+proc setup_room {flop pins margin} {
+    set room ""
+    foreach pin_name $pins {
+        set pin [get_pins -quiet [$flop getName]/$pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack]} {
+            continue
+        }
+        if {$room eq "" || $slack - $margin < $room} {
+            set room [expr {$slack - $margin}]
+        }
+    }
+    return $room
+}
+
+proc move_failing_flops {setup_margin rounds} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+    set step 20.0
+    set delayed 0
+    set advanced 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        lassign [failing_flops $setup_margin] ends starts
+        set moved 0
+
+        # A later clock for capturing flops whose own launches can afford it
+        foreach flop $ends {
+            if {![string match SDF* [[$flop getMaster] getName]]} {
+                continue
+            }
+            set room [setup_room $flop {QN} $setup_margin]
+            if {$room eq "" || $room < $step} {
+                continue
+            }
+            insert_clock_delay [$flop findITerm CLK] $master
+            incr delayed
+            incr moved
+        }
+
+        # An earlier clock for launching flops whose own captures can afford it
+        foreach flop $starts {
+            if {![string match SDF* [[$flop getMaster] getName]]} {
+                continue
+            }
+            set clock_pin [$flop findITerm CLK]
+            set driver [[$clock_pin getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+                    || [string match clock_skew_* [[$driver getInst] getName]]} {
+                continue
+            }
+            set parent [[[$driver getInst] findITerm A] getNet]
+            if {$parent eq "NULL"} {
+                continue
+            }
+            set room [setup_room $flop {D SI} $setup_margin]
+            if {$room eq "" || $room < $step} {
+                continue
+            }
+            $clock_pin disconnect
+            $clock_pin connect $parent
+            incr advanced
+            incr moved
+        }
+        puts [format "Flop moves round %d: %d moved, %d failing ends and %d starts" $round $moved [llength $ends] [llength $starts]]
+        if {$moved == 0} {
+            break
+        }
+    }
+    global_connect
+    return [list $delayed $advanced]
+}
+
+# Faster flops on the failing paths
+# The flops at both ends of a path with less slack than the limit are swapped from their Vt to
+# SLVT at the same drive, which shortens clock to output and setup. The
+# footprint is the same, so a sliced register keeps its site.
+proc swap_failing_flops {limit rounds} {
+    set block [ord::get_db_block]
+    set swapped 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        lassign [failing_flops $limit] ends starts
+        set moved 0
+        foreach flop [lsort -unique [concat $ends $starts]] {
+            set master [[$flop getMaster] getName]
+            if {![regexp {^(SDF[A-Z]+x[0-9]+)_ASAP7_75t_(L|R)$} $master -> base vt]} {
+                continue
+            }
+            replace_cell [get_cells -of_objects [get_pins [$flop getName]/CLK]] ${base}_ASAP7_75t_SL
+            incr swapped
+            incr moved
+        }
+        puts [format "Flop swaps round %d: %d flops to SLVT" $round $moved]
+        if {$moved == 0} {
+            break
+        }
+    }
+    return $swapped
 }
