@@ -86,13 +86,16 @@ if {$edits ne ""} {
     report_slack "Slack after setup repair"
 
     # The failing paths that remain get clock moves of their own flops,
-    # and sizing once more
-    lassign [move_failing_flops 10.0 3] delayed advanced
+    # and sizing once more. The round times each net that it changes
+    # without its wire (OpenROAD keeps no estimate beside read parasitics,
+    # EST-0104), which read 20 ps better than sign-off on the sizing of
+    # eco-2, so moves, swaps and sizing aim at 30 ps.
+    lassign [move_failing_flops 30.0 10.0 3] delayed advanced
     puts "ECO: $delayed capturing flops delayed, $advanced launching flops taken off their leaf"
     report_slack "Slack after moving the clocks of single flops"
-    puts "ECO: [swap_failing_flops 10.0 2] flops on paths under 10 ps swapped to SLVT"
+    puts "ECO: [swap_failing_flops 30.0 2] flops on paths under 30 ps swapped to SLVT"
     report_slack "Slack after the flop swaps"
-    if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 3 -skip_last_gasp \
+    if {[catch {repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 3 -skip_last_gasp \
             -skip_buffering -skip_gate_cloning} message]} {
         puts "ECO: second setup repair stopped ($message)"
     }

@@ -224,7 +224,8 @@ proc advance_launch_leaves {setup_margin hold_margin rounds} {
 # that buffer. A flop is moved only when the setup of the paths it launches
 # (for a later clock) or captures (for an earlier one) keeps the setup
 # margin after the step; hold is left to the repair that follows. Paths
-# count as failing below the setup margin, so that the moves leave it. A clock
+# count as failing below the limit (ps), which stands above zero because the
+# round times the nets that it changes without their wires. A clock
 # gate is never skipped, since the flop would then lose its gating.
 
 # The end and start flops of setup paths with less slack than the limit
@@ -264,14 +265,14 @@ proc setup_room {flop pins margin} {
     return $room
 }
 
-proc move_failing_flops {setup_margin rounds} {
+proc move_failing_flops {limit setup_margin rounds} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
     set step 20.0
     set delayed 0
     set advanced 0
     for {set round 1} {$round <= $rounds} {incr round} {
-        lassign [failing_flops $setup_margin] ends starts
+        lassign [failing_flops $limit] ends starts
         set moved 0
 
         # A later clock for capturing flops whose own launches can afford it
