@@ -1,5 +1,29 @@
 # Late capture clocks for setup
 
+# Whether a flop is a port register
+# Port registers hang on the port groups' subtrees (clock_ports_*), balanced
+# to the mean clock arrival, and sign-off holds them within 5% of the period
+# of it. No move of this round may shift them: in the closing build
+# (eco-3) the single-flop moves delayed 162 of them.
+proc is_port_register {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[string match clock_ports_* [$inst getName]]} {
+            return 1
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
 # Put a delay buffer of the given master in front of one clock input
 # (a leaf buffer's or a flop's), at that input's place
 proc insert_clock_delay {input master} {
@@ -68,7 +92,7 @@ proc delay_capture_leaves {setup_margin hold_margin rounds} {
                     continue
                 }
                 set flop [$iterm getInst]
-                if {![string match SDF* [[$flop getMaster] getName]]} {
+                if {![string match SDF* [[$flop getMaster] getName]] || [is_port_register $flop]} {
                     set headroom -1
                     break
                 }
@@ -172,7 +196,7 @@ proc advance_launch_leaves {setup_margin hold_margin rounds} {
             }
             set headroom ""
             foreach sink [sinks_under [$pad findITerm A]] {
-                if {![string match SDF* [[$sink getMaster] getName]]} {
+                if {![string match SDF* [[$sink getMaster] getName]] || [is_port_register $sink]} {
                     set headroom -1
                     break
                 }
@@ -277,7 +301,7 @@ proc move_failing_flops {limit setup_margin rounds} {
 
         # A later clock for capturing flops whose own launches can afford it
         foreach flop $ends {
-            if {![string match SDF* [[$flop getMaster] getName]]} {
+            if {![string match SDF* [[$flop getMaster] getName]] || [is_port_register $flop]} {
                 continue
             }
             set room [setup_room $flop {QN} $setup_margin]
@@ -291,7 +315,7 @@ proc move_failing_flops {limit setup_margin rounds} {
 
         # An earlier clock for launching flops whose own captures can afford it
         foreach flop $starts {
-            if {![string match SDF* [[$flop getMaster] getName]]} {
+            if {![string match SDF* [[$flop getMaster] getName]] || [is_port_register $flop]} {
                 continue
             }
             set clock_pin [$flop findITerm CLK]
