@@ -65,6 +65,8 @@ if {$edits ne ""} {
     puts "ECO edits: early launch and late capture clocks, then timing repair"
     source flow/scripts/useful_skew.tcl
     set ::skew_index 0
+    set ::clock_window [clock_window]
+    puts [format "ECO: latest clock arrivals from %.1f to %.1f ps, kept by every single-flop move" {*}$::clock_window]
 
     # The clocks move for setup alone; the hold repair below then mends
     # the short paths that the move takes below the hold margin. On 6_final

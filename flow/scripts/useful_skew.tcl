@@ -1,5 +1,26 @@
 # Late capture clocks for setup
 
+# The window of clock arrivals
+# Latest rising arrival (ps) at the earliest and the latest clk register
+# clock pin. The round keeps every moved flop inside the window that the
+# tree had before it, so that its moves do not widen the skew: in the
+# closing build (eco-3) single-flop moves without this rule took the spread
+# at SS from 75 to 125 ps.
+proc clock_window {} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -clock clk] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            lappend arrivals $arrival
+        }
+    }
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc clock_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
 # Whether a flop is a port register
 # Port registers hang on the port groups' subtrees (clock_ports_*), balanced
 # to the mean clock arrival, and sign-off holds them within 5% of the period
@@ -308,6 +329,9 @@ proc move_failing_flops {limit setup_margin rounds} {
             if {$room eq "" || $room < $step} {
                 continue
             }
+            if {[clock_arrival [$flop findITerm CLK]] + $step + 5.0 > [lindex $::clock_window 1]} {
+                continue
+            }
             insert_clock_delay [$flop findITerm CLK] $master
             incr delayed
             incr moved
@@ -330,6 +354,9 @@ proc move_failing_flops {limit setup_margin rounds} {
             }
             set room [setup_room $flop {D SI} $setup_margin]
             if {$room eq "" || $room < $step} {
+                continue
+            }
+            if {[clock_arrival [[$driver getInst] findITerm A]] < [lindex $::clock_window 0]} {
                 continue
             }
             $clock_pin disconnect
