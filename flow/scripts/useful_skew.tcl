@@ -21,12 +21,44 @@ proc clock_arrival {iterm} {
     return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
+# Whether a net reaches a port through buffers and delay cells alone
+proc net_reaches_port {net depth} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    if {$depth <= 0} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+            continue
+        }
+        set other [[$iterm getInst] findITerm [expr {[$iterm isOutputSignal] ? "A" : "Y"}]]
+        if {$other ne "NULL" && [net_reaches_port [$other getNet] [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Whether a flop is a port register
 # Port registers hang on the port groups' subtrees (clock_ports_*), balanced
-# to the mean clock arrival, and sign-off holds them within 5% of the period
-# of it. No move of this round may shift them: in the closing build
-# (eco-3) the single-flop moves delayed 162 of them.
+# to the mean clock arrival, and sign-off holds every register on a port
+# path, a chain's first and last flops too, within 5% of the period of it.
+# No move of this round may shift them: in the closing build (eco-3) the
+# single-flop moves delayed 162 of the port groups' flops, and sign-off found
+# a chain's first flop 59.9 ps from the mean (signoff-3).
 proc is_port_register {flop} {
+    foreach pin_name {D SI QN} {
+        set iterm [$flop findITerm $pin_name]
+        if {$iterm ne "NULL" && [net_reaches_port [$iterm getNet] 6]} {
+            return 1
+        }
+    }
     set net [[$flop findITerm CLK] getNet]
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
@@ -357,6 +389,19 @@ proc move_failing_flops {limit setup_margin rounds} {
                 continue
             }
             if {[clock_arrival [[$driver getInst] findITerm A]] < [lindex $::clock_window 0]} {
+                continue
+            }
+            # Only a flop close to the driver of the net above may join it:
+            # taken onto nets that already drove ten leaves over a wide
+            # area, 11 flops reached 93.2 ps of clock slew at the typical
+            # corner in the closing build (signoff-3, limit 60 ps)
+            set parent_driver [$parent getFirstOutput]
+            if {$parent_driver eq "NULL"} {
+                continue
+            }
+            lassign [$clock_pin getAvgXY] found fx fy
+            lassign [$parent_driver getAvgXY] found px py
+            if {abs($fx - $px) + abs($fy - $py) > 15.0 * [[ord::get_db_block] getDbUnitsPerMicron]} {
                 continue
             }
             $clock_pin disconnect
