@@ -883,7 +883,54 @@ take 70 and 62 ps. Smaller gate clusters saved what the budget expected.
 Routed, on extracted parasitics, the clock reaches its pins between 356.4
 and 431.6 ps at SS (skew 75.2 ps), 283.9 and 339.3 ps at TT and 246.4 and
 290.2 ps at FF (run signoff-2), so the insertion target is missed by
-81.6 ps and the skew target is met at every corner.
+81.6 ps and the skew target is met at every corner. The closing build
+(runs cts-3, route-3) differs only by four leaf buffers of the HB2 delay
+lines: its routed 6_final is reached between 356.5 and 430.5 ps at SS
+(skew 74.0 ps), and the clock moves of its ECO round (below) took that to
+344.0 to 468.8 ps (skew 124.8 ps), missing both targets (run signoff-3).
+
+Clock moves of the ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Padding balances the tree on global-route parasitics. Routed and
+extracted, the spread at SS grows (40.3 ps on global routes, 75.2 ps on
+extracted parasitics in signoff-2), and the paths that miss setup are those
+whose launch is late and whose capture is early: the CIC's input register
+on the register tree of the south-west half, 393 ps, into integrators on
+gated leaves, 328 ps. The ECO round on the routed database
+(``flow/scripts/eco.tcl``, ``flow/scripts/useful_skew.tcl``) moves clocks
+for these paths on sign-off's extracted parasitics before it repairs
+timing:
+
+* a padding buffer above a leaf that launches a failing path is removed
+  when every flop below it keeps 10 ps of setup margin after a 20 ps step;
+* a leaf that captures failing paths gets a delay buffer when every flop on
+  it keeps that margin on the paths it launches;
+* after sizing, a flop that is left on a path under 30 ps is moved alone: a
+  capturing flop gets a delay buffer of its own, a launching flop is taken
+  off its leaf buffer onto the net that feeds it, each only when its own
+  other paths keep 10 ps after the step. A clock gate is never skipped.
+  The flops at both ends of such paths may also go to SLVT at the same
+  footprint, and sizing then aims at 30 ps. The 30 ps cover what the round
+  cannot see: it times each net that it changes without its wire, and that
+  read 20 ps better than sign-off after sizing (run eco-2).
+
+Port registers stay at the mean arrival that the port budgets count from:
+no move may shift a flop below a ``clock_ports_*`` buffer or a flop whose
+data, scan input or output reaches a port through buffers alone (389
+flops, as many as sign-off counts). A single-flop move keeps the flop's
+arrival inside the window that the tree had before the round, and a
+launching flop joins the net above its leaf only within 15 um of that
+net's driver. These three rules came after the closing build, whose round
+delayed 162 of the port groups' flops and a chain's first flop to 59.9 ps
+from the mean, widened the skew at SS from 74.0 to 124.8 ps, and put 11
+advanced flops at up to 93.2 ps of clock slew at TT (runs eco-3,
+signoff-3). They have not yet been through a build.
+
+Hold is not a condition of these moves: the hold repair that follows mends
+the short paths that they take under the 8 ps hold margin, mostly scan
+links, with one buffer each. Each move is a step of one SLVT ``BUFx4`` or
+one buffer level, so it shifts an arrival by about 20 to 35 ps.
 
 The ``pclk`` tree is local to the APB slave.
 
