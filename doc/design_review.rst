@@ -243,7 +243,8 @@ its routed figures and from the stage delays of the plan's rebuilt tree.
        spines run into the west region and the south band, and each clock
        gate drives at most two buffer levels. The budget in the
        specification counts the port driver and the derate.
-     - cts-2 and route-2, against the specification's stage budget
+     - cts-2 and route-2, against the specification's stage budget; cts-3
+       and route-3 of the closing build
    * - R19
      - The tree and the own clock report timed every clock wire as M5, so
        padding was chosen on the wrong wire delays and skew grew after
@@ -262,8 +263,11 @@ its routed figures and from the stage delays of the plan's rebuilt tree.
      - serious
      - Repair runs with a 10 ps setup margin at the tree and at global route,
        long nets are buffered before detailed routing, and the ECO round
-       repairs on extracted parasitics with a setup margin.
-     - Sign-off setup at SS (signoff-2)
+       moves the clocks of failing paths and repairs on extracted
+       parasitics, aiming at 30 ps because it times the nets it changes
+       without their wires.
+     - Sign-off setup at SS: -55.1 ps in signoff-2 without the ECO round,
+       +6.8 ps in signoff-3 after it (eco-2, eco-3)
    * - R21
      - A read register on a trunk tap at the easternmost channel would share
        about 60 ps of clock with the butterfly, losing setup on the
@@ -273,4 +277,5 @@ its routed figures and from the stage delays of the plan's rebuilt tree.
        clocks the butterfly. Macro clock pins and the registers inside the
        channels hang on the channel taps. Chains are ordered by leaf after
        the tree, and the links between leaves get hold buffers.
-     - Sign-off setup and hold (signoff-2), hold buffers by class (cts-2)
+     - Sign-off setup and hold (signoff-2, signoff-3), hold buffers by class
+       (cts-2, cts-3)

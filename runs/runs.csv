@@ -16,3 +16,8 @@ bench-2,,bench,,,,,,,stale_capture run added; 7 runs pass; 35.9 s of simulation
 cts-2,4_cts.odb,4_cts,-51.7,-2828.9,7.5,,,42796,shared trunk with spines and taps; global-route estimate 428.6 to 468.9 ps skew 40.3 ps; 2731 pads; chains by leaf; 2317 hold buffers
 route-2,6_final.odb,6_final,-73.5,-5239.8,4.9,0,0,42839,routed clean on M2-M7 in 52 min on 12 threads; long-net buffering cost 12.5 ps at global route
 signoff-2,6_final.odb,signoff,-55.1,-1973,-11.3,0,0,42839,sign-off on 6_final; setup 106 and hold 12 endpoints miss; clock slew 63.1 ps on 3 pins at TT; clock 356.4 to 431.6 ps skew 75.2 ps extracted
+eco-2,6_eco.odb,6_eco,-42.8,,7.1,,0,,trials of the ECO round on 6_final of route-2; trial 8 (leaf moves and sizing) signed off at -42.8 ps setup where the round read -22.8; hold met; single-flop moves and a 30 ps aim settled
+cts-3,4_cts.odb,4_cts,-53.5,-5146.0,9.3,,,42819,closing build; leaf groups halved over 40 um (1204 leaves); global-route skew 40.4 ps; 2892 pads; 2350 hold buffers
+route-3,6_final.odb,6_final,-70.4,-4869.0,5.4,0,0,42861,closing build; no overflow; 0 router markers; long-net buffering cost 8.3 ps at global route
+eco-3,6_eco.odb,6_eco,30.0,0.0,8.0,0,0,42918,closing build; round's own estimate; 8 pads removed; 4 leaf delays; 350 flops delayed and 47 advanced; 212 hold buffers; 0 router markers
+signoff-3,6_eco.odb,signoff,6.8,0,-6.7,0,0,42918,closing make signoff from a clean checkout; SIGNOFF FAIL 26 pass; setup met at every corner; hold -6.7 ps at FF on 4 endpoints; one port register 59.9 ps from the mean; clock slew 93.2 ps on 11 pins at TT; clock 344.0 to 468.8 ps skew 124.8 ps at SS
