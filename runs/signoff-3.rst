@@ -94,10 +94,11 @@ the bench's runs took 64 s. The run's figures went to ``runs/signoff.csv``
 The project's own checks
 ------------------------
 
-``make signoff`` runs them after sign-off, and the run was stopped at the
-landing before it reached them. They were run by hand in the same folder on
-the same 6_eco and views, with the commands of ``make signoff``, while
-sign-off ran:
+``make signoff`` runs them after sign-off. They were also run by hand in
+the same folder on the same 6_eco and views, with the commands of ``make
+signoff``, while sign-off ran, and both gave the same results. ``make
+signoff`` then ended after 19,968 s (5 h 33 min) with status 2, failed by
+sign-off and by the clock report at each corner:
 
 ``make clock-report`` at SS, TT and FF (``CLOCK_ODB=build/prach/6_eco.odb
 CLOCK_SPEF=build/views/prach.spef``) fails at every corner::
