@@ -9,7 +9,7 @@ VIEW_THREADS = 4
 TREE_THREADS = 4
 TREE_STAGE = cd $(PRACH_ROOT) && FLOW_THREADS=$(TREE_THREADS) flow/stage.sh
 
-.PHONY: cts route final eco gds lef netlist sdc spef liberty views signoff
+.PHONY: cts route final eco eco2 gds lef netlist sdc spef liberty views signoff
 
 # Clock tree, scan chains by leaf, then repair in the functional mode and
 # hold in scan shift
@@ -35,22 +35,36 @@ final: route
 # ECO_EDITS may name a Tcl file of hand edits to apply instead.
 ECO_EDITS ?=
 ECO_SPEF_DIR ?= $(PRACH_ROOT)/build/eco_spef
+# extract_spef DATABASE FOLDER: parasitics of a routed database for a round
+define extract_spef
+	mkdir -p $(2)
+	cd $(PRACH_ROOT) && VIEW=spef VIEWS_ODB=$(1) VIEWS_DIR=$(2) \
+		openroad -exit -no_init -threads $(VIEW_THREADS) flow/scripts/views.tcl > $(2)/spef.log 2>&1 \
+		|| (tail -20 $(2)/spef.log; exit 1)
+	ln -sfn prach.spef $(2)/SS.spef
+	ln -sfn prach.spef $(2)/FF.spef
+endef
 eco: final
-	mkdir -p $(ECO_SPEF_DIR)
-	cd $(PRACH_ROOT) && VIEW=spef VIEWS_ODB=$(PRACH_BUILD)/6_final.odb VIEWS_DIR=$(ECO_SPEF_DIR) \
-		openroad -exit -no_init -threads $(VIEW_THREADS) flow/scripts/views.tcl > $(ECO_SPEF_DIR)/spef.log 2>&1 \
-		|| (tail -20 $(ECO_SPEF_DIR)/spef.log; exit 1)
-	ln -sfn prach.spef $(ECO_SPEF_DIR)/SS.spef
-	ln -sfn prach.spef $(ECO_SPEF_DIR)/FF.spef
+	$(call extract_spef,$(PRACH_BUILD)/6_final.odb,$(ECO_SPEF_DIR))
 	cd $(PRACH_ROOT) && FLOW_THREADS=$(ROUTE_THREADS) ECO_EDITS=$(ECO_EDITS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 		flow/stage.sh 6_eco flow/scripts/eco.tcl $(PRACH_BUILD)/6_final.odb $(PRACH_BUILD)/6_eco.odb flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/useful_skew.tcl $(ECO_EDITS)
 
+# Second ECO round on the first round's routed result
+# The first round times the nets that it changes without their wires, so
+# its result is extracted again and a second round (flow/scripts/eco_hold.tcl)
+# sizes for setup and repairs hold on those parasitics, without clock moves.
+ECO2_SPEF_DIR ?= $(PRACH_ROOT)/build/eco2_spef
+eco2: eco
+	$(call extract_spef,$(PRACH_BUILD)/6_eco.odb,$(ECO2_SPEF_DIR))
+	cd $(PRACH_ROOT) && FLOW_THREADS=$(ROUTE_THREADS) ECO_EDITS=flow/scripts/eco_hold.tcl ECO_SPEF_DIR=$(ECO2_SPEF_DIR) \
+		flow/stage.sh 6_eco2 flow/scripts/eco.tcl $(PRACH_BUILD)/6_eco.odb $(PRACH_BUILD)/6_eco2.odb flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/eco_hold.tcl
+
 # Hand-off views
-# They are written from the ECO's database, or from 6_final with
-# FINAL=6_final. Each view is written in a session of its own, and each
-# timing model in a session of its corner.
-FINAL ?= 6_eco
-FINAL_TARGET = $(if $(filter 6_eco,$(FINAL)),eco,final)
+# They are written from the second ECO round's database, or from another
+# stage with FINAL=6_eco or FINAL=6_final. Each view is written in a session
+# of its own, and each timing model in a session of its corner.
+FINAL ?= 6_eco2
+FINAL_TARGET = $(if $(filter 6_eco2,$(FINAL)),eco2,$(if $(filter 6_eco,$(FINAL)),eco,final))
 VIEWS_DIR := $(PRACH_ROOT)/build/views
 run_view = cd $(PRACH_ROOT) && VIEW=$(1) $(2) VIEWS_ODB=$(PRACH_BUILD)/$(FINAL).odb VIEWS_DIR=$(VIEWS_DIR) \
 	openroad -exit -no_init -threads $(VIEW_THREADS) flow/scripts/views.tcl > $(VIEWS_DIR)/$(3).log 2>&1 \

@@ -2,9 +2,10 @@ include = "signoff/prach.limits.toml"
 design = "design.json"
 patience = 4
 
-# The last stage's database: 6_eco, written by the ECO round on 6_final
+# The last stage's database: 6_eco2, written by the second ECO round on the
+# first round's 6_eco
 [vars]
-final = "6_eco"
+final = "6_eco2"
 
 [files]
 synth = "build/prach/1_synth.v"
