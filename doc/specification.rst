@@ -932,6 +932,19 @@ the short paths that they take under the 8 ps hold margin, mostly scan
 links, with one buffer each. Each move is a step of one SLVT ``BUFx4`` or
 one buffer level, so it shifts an arrival by about 20 to 35 ps.
 
+The round times every net that it changes without that net's wire, since
+OpenROAD keeps no estimate beside read parasitics, so its hold figure at
+the fast corner is optimistic where it moved clocks: the closing build's
+round repaired hold to +8.0 ps on its own view, and sign-off read -6.7 ps
+on four inputs (runs eco-3, signoff-3). A second round
+(``flow/scripts/eco_hold.tcl``, stage ``6_eco2``) therefore starts from
+the first round's routed result with that result's own extracted
+parasitics, where every net has its wire. It moves no clock: it sizes for
+setup where the slow corner is under 10 ps, repairs hold to a 10 ps
+margin, and routes what changed, as the first round does. On the closing
+build's first-round result its view read the slack that sign-off read
+(+6.8 ps setup at SS, -6.7 ps hold at FF) before any edit.
+
 The ``pclk`` tree is local to the APB slave.
 
 Slices
