@@ -6,9 +6,9 @@
 # no estimate beside read parasitics, EST-0104), so its hold repair to
 # +8.0 ps left 4 inputs 6.7 ps short at the fast corner in sign-off
 # (signoff-3). Here every net has its extracted wire. The round moves no
-# clock, so the port registers and the clock pins' slew stay as the first
-# round left them; it sizes for setup where the slow corner is under its
-# margin, then repairs hold with margin.
+# clock but one: a clock pin whose slew is over a bar gets a buffer of its
+# own. It then sizes for setup where the slow corner is under its margin,
+# and repairs hold with margin.
 #
 # The nets that this round splits are again timed without their wires, but
 # no clock net changes here, and a data net's wire only adds delay to a
@@ -20,6 +20,54 @@
 
 set eco2_setup_margin 10.0
 set eco2_hold_margin 10.0
+set eco2_slew_bar 50.0
+
+# Clock pins whose slew is over the bar get a buffer of their own
+# The first round takes launching flops off their leaf onto the net above
+# it within 15 um of that net's driver. Two such flops on a second-level
+# net of the south band's register tree read 76.3 and 72.9 ps at SS on the
+# closing build's first-round result, and sign-off read 72.3 and 68.4 ps at
+# TT (limit 60); the next clock pin read 44.6 ps at SS. A buffer of one
+# SLVT BUFx4 at the pin gives the flop a short, lightly loaded net; it
+# also gives back part of the advance, and the sizing below sees that.
+proc buffer_slow_clock_pins {bar} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+    set count 0
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"
+                || ![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [get_pins -quiet [$inst getName]/CLK]
+        if {[llength $pin] != 1} {
+            error "no single timing pin for [$inst getName]/CLK"
+        }
+        set slew [get_property $pin slew_max_rise]
+        if {$slew <= $bar} {
+            continue
+        }
+        incr count
+        set name clock_slew_$count
+        lassign [$clock_pin getAvgXY] found x y
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set upstream [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        [$buffer findITerm Y] connect $net
+        [$buffer findITerm A] connect $upstream
+        puts [format "ECO2: %s/CLK at %.1f ps of clock slew gets %s" [$inst getName] $slew $name]
+    }
+    global_connect
+    return $count
+}
+puts "ECO2: [buffer_slow_clock_pins $eco2_slew_bar] clock pins over $eco2_slew_bar ps buffered"
+report_slack "Slack after buffering the slow clock pins"
 
 set setup_wns [sta::worst_slack -corner slow -max]
 if {$setup_wns < $eco2_setup_margin} {
