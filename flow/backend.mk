@@ -57,7 +57,7 @@ ECO2_SPEF_DIR ?= $(PRACH_ROOT)/build/eco2_spef
 eco2: eco
 	$(call extract_spef,$(PRACH_BUILD)/6_eco.odb,$(ECO2_SPEF_DIR))
 	cd $(PRACH_ROOT) && FLOW_THREADS=$(ROUTE_THREADS) ECO_EDITS=flow/scripts/eco_hold.tcl ECO_SPEF_DIR=$(ECO2_SPEF_DIR) \
-		flow/stage.sh 6_eco2 flow/scripts/eco.tcl $(PRACH_BUILD)/6_eco.odb $(PRACH_BUILD)/6_eco2.odb flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/eco_hold.tcl
+		flow/stage.sh 6_eco2 flow/scripts/eco.tcl $(PRACH_BUILD)/6_eco.odb $(PRACH_BUILD)/6_eco2.odb flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/eco_hold.tcl flow/scripts/useful_skew.tcl
 
 # Hand-off views
 # They are written from the second ECO round's database, or from another

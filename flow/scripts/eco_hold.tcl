@@ -30,9 +30,17 @@ set eco2_slew_bar 50.0
 # TT (limit 60); the next clock pin read 44.6 ps at SS. A buffer of one
 # SLVT BUFx4 at the pin gives the flop a short, lightly loaded net; it
 # also gives back part of the advance, and the sizing below sees that.
+source flow/scripts/useful_skew.tcl
 proc buffer_slow_clock_pins {bar} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+    # New buffers are numbered after the first round's
+    set ::skew_index 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^clock_skew_([0-9]+)$} [$inst getName] -> index] && $index > $::skew_index} {
+            set ::skew_index $index
+        }
+    }
     set count 0
     foreach inst [$block getInsts] {
         set clock_pin [$inst findITerm CLK]
@@ -49,19 +57,8 @@ proc buffer_slow_clock_pins {bar} {
             continue
         }
         incr count
-        set name clock_slew_$count
-        lassign [$clock_pin getAvgXY] found x y
-        set buffer [odb::dbInst_create $block $master $name]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        set upstream [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect $net
-        [$buffer findITerm Y] connect $net
-        [$buffer findITerm A] connect $upstream
-        puts [format "ECO2: %s/CLK at %.1f ps of clock slew gets %s" [$inst getName] $slew $name]
+        insert_clock_delay $clock_pin $master
+        puts [format "ECO2: %s/CLK at %.1f ps of clock slew gets clock_skew_%d" [$inst getName] $slew $::skew_index]
     }
     global_connect
     return $count
