@@ -22,3 +22,4 @@ route-3,6_final.odb,6_final,-70.4,-4869.0,5.4,0,0,42861,closing build; no overfl
 eco-3,6_eco.odb,6_eco,30.0,0.0,8.0,0,0,42918,closing build; round's own estimate; 8 pads removed; 4 leaf delays; 350 flops delayed and 47 advanced; 212 hold buffers; 0 router markers
 signoff-3,6_eco.odb,signoff,6.8,0,-6.7,0,0,42918,closing make signoff from a clean checkout; SIGNOFF FAIL 26 pass; setup met at every corner; hold -6.7 ps at FF on 4 endpoints; one port register 59.9 ps from the mean; clock slew 93.2 ps on 11 pins at TT; clock 344.0 to 468.8 ps skew 124.8 ps at SS
 eco-4,6_eco.odb,6_eco,12.2,0.0,-3.5,0,0,42889,second closing build's first round with the port-register window and 15 um rules; 153 flops delayed 27 advanced; 120 hold buffers; extracted again: setup +12.2 SS hold -3.5 FF; clocks check: port skew met, slew 72.3 ps at TT on 2 pins
+eco-5,6_eco2.odb,6_eco2,13.2,0.0,10.0,0,0,42911,second closing build's second round on eco-4's extracted result; 2 slow clock pins buffered; 210 hold buffers; round's own estimate; 0 router markers
