@@ -267,7 +267,8 @@ its routed figures and from the stage delays of the plan's rebuilt tree.
        parasitics, aiming at 30 ps because it times the nets it changes
        without their wires.
      - Sign-off setup at SS: -55.1 ps in signoff-2 without the ECO round,
-       +6.8 ps in signoff-3 after it (eco-2, eco-3)
+       +6.8 ps in signoff-3 after it (eco-2, eco-3), +15.7 ps in signoff-4
+       after both rounds (eco-4, eco-5)
    * - R21
      - A read register on a trunk tap at the easternmost channel would share
        about 60 ps of clock with the butterfly, losing setup on the
@@ -277,5 +278,5 @@ its routed figures and from the stage delays of the plan's rebuilt tree.
        clocks the butterfly. Macro clock pins and the registers inside the
        channels hang on the channel taps. Chains are ordered by leaf after
        the tree, and the links between leaves get hold buffers.
-     - Sign-off setup and hold (signoff-2, signoff-3), hold buffers by class
-       (cts-2, cts-3)
+     - Sign-off setup and hold (signoff-2, signoff-3, signoff-4: both met),
+       hold buffers by class (cts-2, cts-3)

@@ -888,6 +888,13 @@ and 431.6 ps at SS (skew 75.2 ps), 283.9 and 339.3 ps at TT and 246.4 and
 lines: its routed 6_final is reached between 356.5 and 430.5 ps at SS
 (skew 74.0 ps), and the clock moves of its ECO round (below) took that to
 344.0 to 468.8 ps (skew 124.8 ps), missing both targets (run signoff-3).
+With the rules that came after that run, the second closing build's final
+database 6_eco2 is reached between 356.0 and 438.6 ps at SS (skew
+82.5 ps, run signoff-4): one leaf that the first ECO round delayed (24
+flops of the SRAM write data and the butterfly's sums, below
+``clkbuf_leaf_11_clock_channel2_registers``) stands 8.1 ps past the
+tree's latest arrival, since whole-leaf delays were not yet held to the
+window that single-flop moves keep.
 
 Clock moves of the ECO round
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -925,7 +932,11 @@ net's driver. These three rules came after the closing build, whose round
 delayed 162 of the port groups' flops and a chain's first flop to 59.9 ps
 from the mean, widened the skew at SS from 74.0 to 124.8 ps, and put 11
 advanced flops at up to 93.2 ps of clock slew at TT (runs eco-3,
-signoff-3). They have not yet been through a build.
+signoff-3). In the second closing build they left every port register
+within 24.2 ps of the mean at SS and two advanced flops at 72.3 and
+68.4 ps of clock slew at TT (run eco-4); the second round below gives such
+pins a buffer of their own, and sign-off then read 39.3 ps at worst (run
+signoff-4).
 
 Hold is not a condition of these moves: the hold repair that follows mends
 the short paths that they take under the 8 ps hold margin, mostly scan
@@ -943,7 +954,11 @@ parasitics, where every net has its wire. It moves no clock: it sizes for
 setup where the slow corner is under 10 ps, repairs hold to a 10 ps
 margin, and routes what changed, as the first round does. On the closing
 build's first-round result its view read the slack that sign-off read
-(+6.8 ps setup at SS, -6.7 ps hold at FF) before any edit.
+(+6.8 ps setup at SS, -6.7 ps hold at FF) before any edit. It first gives
+every clock pin over 50 ps of slew at SS a buffer of one SLVT ``BUFx4``
+of its own. In the second closing build it buffered two clock pins and
+put in 210 hold buffers (run eco-5), and sign-off read +15.7 ps of setup
+at SS and +9.7 ps of hold at FF, +13.7 ps at TT (run signoff-4).
 
 The ``pclk`` tree is local to the APB slave.
 

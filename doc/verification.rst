@@ -197,7 +197,7 @@ run on a deliberately bad input and failed.
        chain. On 6_final it failed on all 16 chains, a real fault (the scan
        enable tree's roots were open); on 6_eco every chain shifts clean
        (runs route-1 and eco-1). On 6_eco of the closing build: see
-       signoff-3.
+       signoff-3; on 6_eco2 of the second closing build: see signoff-4.
    * - ``make utilization``
      - Starting utilization of 53% and utilization by region.
    * - ``make check-floorplan``
