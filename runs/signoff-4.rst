@@ -1,5 +1,5 @@
 signoff-4: the second closing make signoff
-=========================================
+==========================================
 
 The folder of the first closing build (signoff-3), a clean clone, was
 brought forward by fast-forward only and ``make`` was run in it again; each
@@ -144,3 +144,16 @@ The others, each as ``make signoff`` ran it:
   with each of the three Liberty models, both netlists, GDS, SPEF, both
   SDCs).
 * ``make readback-faults``: PASS, all 9 broken views caught.
+
+Release bars
+------------
+
+``signoff run signoff/prach.toml --release --out build/signoff-release``
+ran in the same folder on the same 6_eco2 and views, beside the own
+checks, and ended::
+
+    SIGNOFF PASS prach: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its record check compared the 18 figures with ``runs/signoff.csv`` as the
+closing run had written them, and passed. The pending list then held only
+the project's own row for the clock report.
