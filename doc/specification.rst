@@ -894,7 +894,8 @@ database 6_eco2 is reached between 356.0 and 438.6 ps at SS (skew
 flops of the SRAM write data and the butterfly's sums, below
 ``clkbuf_leaf_11_clock_channel2_registers``) stands 8.1 ps past the
 tree's latest arrival, since whole-leaf delays were not yet held to the
-window that single-flop moves keep.
+window that single-flop moves keep. They now are (run eco-6, not yet
+through a build).
 
 Clock moves of the ECO round
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -25,3 +25,4 @@ eco-4,6_eco.odb,6_eco,12.2,0.0,-3.5,0,0,42889,second closing build's first round
 eco-5,6_eco2.odb,6_eco2,13.2,0.0,10.0,0,0,42911,second closing build's second round on eco-4's extracted result; 2 slow clock pins buffered; 210 hold buffers; round's own estimate; 0 router markers
 signoff-4,6_eco2.odb,signoff,15.7,0,9.7,0,0,42911,second closing build (stages to 6_final from signoff-3; ECO rounds eco-4 and eco-5); SIGNOFF PASS 29 pass; setup +15.7 SS; hold +9.7 FF +13.7 TT; port registers within 24.2 ps; clock slew 39.3 ps; clock 356.0 to 438.6 ps skew 82.5 ps at SS (clock-report fails at SS)
 release-1.1,6_eco2.odb,signoff,15.7,0,9.7,0,0,42911,signoff run --release on 6_eco2 of the second closing build: SIGNOFF PASS 30 pass (record compared); tagged 1.1
+eco-6,6_eco.odb,trial,24.9,0.0,,,,,trial of the first round's edits with whole-leaf delays held to the window on the closing build's 6_final; stopped before legalizing; 3 leaf delays instead of 4; round's own estimate

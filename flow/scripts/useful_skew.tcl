@@ -140,6 +140,7 @@ proc delay_capture_leaves {setup_margin hold_margin rounds} {
             }
             set input [$driver_inst findITerm A]
             set headroom ""
+            set latest ""
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} {
                     continue
@@ -148,6 +149,10 @@ proc delay_capture_leaves {setup_margin hold_margin rounds} {
                 if {![string match SDF* [[$flop getMaster] getName]] || [is_port_register $flop]} {
                     set headroom -1
                     break
+                }
+                set arrival [clock_arrival $iterm]
+                if {$latest eq "" || $arrival > $latest} {
+                    set latest $arrival
                 }
                 foreach {pin_name kind} {QN slack_max D slack_min SI slack_min} {
                     if {$kind eq "slack_min" && $hold_margin eq ""} {
@@ -165,6 +170,14 @@ proc delay_capture_leaves {setup_margin hold_margin rounds} {
                 }
             }
             if {$headroom eq "" || $headroom < $step} {
+                continue
+            }
+            # A delayed leaf stays inside the tree's window of arrivals, as a
+            # single-flop move does: in the second closing build (signoff-4)
+            # delayed leaves of the SRAM write data and the butterfly sums
+            # reached 438.6 ps at SS, 8.1 ps past the window's 430.5 ps, and
+            # the skew 82.5 ps (limit 80)
+            if {$latest eq "" || $latest + $step + 5.0 > [lindex $::clock_window 1]} {
                 continue
             }
             insert_clock_delay $input $master
