@@ -216,6 +216,14 @@ run on a deliberately bad input and failed.
        ``tests/faults`` has broken (every cell swapped to SLVT, twelve
        buffers ahead of one clock pin, the macros deleted, one sliced flop
        moved 2 um, one scan input left open), and fails unless each check
-       fails. ``xcheck`` has its own fault under sign-off's ``faults`` check,
+       fails. The clock report judges its broken copy at the clean
+       database's own insertion and skew plus 1 ps, both on the views'
+       extracted parasitics, since at the specification's limits a
+       database that already misses them would fail without the fault (as
+       6_eco2 does at SS, run signoff-4, where the fault was caught by the
+       insertion bar alone). Weakness: estimated from global routes
+       instead, the fault's copy read a mean arrival of 240.0 ps where the
+       clean 6_eco2 read 443.1 ps, for a cause not found. ``xcheck`` has its
+       own fault under sign-off's ``faults`` check,
        ``check-floorplan`` its wrong settings in ``tests/cases``, and
        ``formal`` its ``--bad`` option.

@@ -157,3 +157,23 @@ checks, and ended::
 Its record check compared the 18 figures with ``runs/signoff.csv`` as the
 closing run had written them, and passed. The pending list then held only
 the project's own row for the clock report.
+
+After the run: the clock report's fault
+---------------------------------------
+
+In ``make fault-checks`` above, the clock report's broken copy failed on
+the insertion bar, which 6_eco2 fails without the fault, so the test
+showed nothing. ``scripts/fault_checks.sh`` now judges the copy at the
+clean database's own figures plus 1 ps, both on the views' SPEF. Its
+clock part, run by hand in the same folder on the same 6_eco2 and SPEF::
+
+    fault_checks: clock_report judged at 439.6 ps of insertion and 83.5 ps of skew (clean: 438.6, 82.5)
+    fault_checks: clock_report caught: clock_report: FAIL, insertion 584.6 ps is above 439.6 ps
+
+With ``CLOCK_SPEF`` naming a missing file it printed ``fault_checks:
+clock_report FAIL, no parasitics ...`` and exited 1. A first version on
+global-route estimates judged the copy at 489.1 and 88.7 ps (clean
+488.1 and 87.7 ps) and caught it at 248.0 ps of skew, but its estimate
+on the copy read a mean arrival of 240.0 ps where the clean database
+read 443.1 ps, a difference that the twelve buffers do not explain and
+whose cause was not found. The other four faults were not run again.

@@ -49,8 +49,35 @@ expect_fail() {
 
 expect_fail vt_mix tests/faults/slvt_swap.tcl $build/$final.odb \
     env ODB=FAULT_COPY openroad -exit -no_init scripts/vt_mix.tcl
-expect_fail clock_report tests/faults/clock_detour.tcl $build/$final.odb \
-    env ODB=FAULT_COPY openroad -exit -no_init scripts/clock_report.tcl
+# The clock report is judged at the clean database's own insertion and
+# skew, plus 1 ps, so that only the fault can fail it: at the
+# specification's limits a database that already misses them (6_eco2 of
+# the second closing build, 438.6 ps at SS) would fail without the fault.
+# Both read the extracted parasitics of the views: estimated from global
+# routes, the fault's copy read a mean of 240.0 ps where the clean
+# database read 443.1 ps, for a cause not found. The detour's own nets
+# are not in the SPEF and are timed without wires.
+clock_spef=${CLOCK_SPEF:-build/views/prach.spef}
+clock_clean=$work/clock_report_clean.log
+if [ -f "$clock_spef" ]; then
+    env ODB=$build/$final.odb SPEF=$clock_spef openroad -exit -no_init scripts/clock_report.tcl > $clock_clean 2>&1
+fi
+clock_max=$(sed -n 's/^clock_report: insertion max \([0-9.]*\) ps.*/\1/p' $clock_clean 2>/dev/null)
+clock_skew=$(sed -n 's/^clock_report: skew \([0-9.]*\) ps$/\1/p' $clock_clean 2>/dev/null)
+if [ ! -f "$clock_spef" ]; then
+    echo "fault_checks: clock_report FAIL, no parasitics $clock_spef (make spef writes them)"
+    failed=$((failed + 1))
+elif [ -z "$clock_max" ] || [ -z "$clock_skew" ]; then
+    echo "fault_checks: clock_report FAIL, no insertion or skew in $clock_clean"
+    failed=$((failed + 1))
+else
+    clock_max_limit=$(awk -v v="$clock_max" 'BEGIN { printf "%.1f", v + 1.0 }')
+    clock_skew_limit=$(awk -v v="$clock_skew" 'BEGIN { printf "%.1f", v + 1.0 }')
+    echo "fault_checks: clock_report judged at $clock_max_limit ps of insertion and $clock_skew_limit ps of skew (clean: $clock_max, $clock_skew)"
+    expect_fail clock_report tests/faults/clock_detour.tcl $build/$final.odb \
+        env ODB=FAULT_COPY SPEF=$clock_spef INSERTION_MAX_PS=$clock_max_limit SKEW_MAX_PS=$clock_skew_limit \
+        openroad -exit -no_init scripts/clock_report.tcl
+fi
 expect_fail utilization tests/faults/drop_macros.tcl $build/2_pdn.odb \
     env ODB=FAULT_COPY openroad -exit -no_init scripts/utilization.tcl
 expect_fail slice_check tests/faults/slice_move.tcl $build/$final.odb \
