@@ -101,9 +101,12 @@ SIGNOFF_ARGS ?=
 # Every check runs even when one before it fails, and the target fails if
 # any did. Sign-off runs beside the project's own checks, which only read
 # the database and views; its output goes to $(SIGNOFF_LOG) and is printed
-# when both are done. SIGNOFF_JOBS pins its cores so that the two together
-# stay within the machine.
-SIGNOFF_JOBS ?= 8
+# when both are done. Sign-off takes every core (SIGNOFF_JOBS) and the own
+# checks run at a lower priority: pinned to 8 cores beside them, its
+# layout rule windows had not ended 78 minutes in (signoff-5), where alone
+# on the machine the whole sign-off took 67 minutes (signoff-4).
+SIGNOFF_JOBS ?= 15
+OWN_CHECK = nice -n 10 $(MAKE)
 SIGNOFF_LOG ?= build/signoff-prach.log
 signoff:
 	$(MAKE) synth
@@ -111,17 +114,18 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/prach > $(SIGNOFF_LOG) 2>&1 & \
 	signoff_pid=$$!; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) vt-mix || status=1; \
-	$(MAKE) clock-report CLOCK_ODB=$(PRACH_BUILD)/$(FINAL).odb CLOCK_SPEF=$(VIEWS_DIR)/prach.spef || status=1; \
-	$(MAKE) clock-report CLOCK_ODB=$(PRACH_BUILD)/$(FINAL).odb CLOCK_SPEF=$(VIEWS_DIR)/prach.spef CLOCK_CORNER=FF || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(PRACH_BUILD)/$(FINAL).v SCAN_CHAINS=$(PRACH_BUILD)/chains.txt || status=1; \
-	$(MAKE) utilization || status=1; \
-	$(MAKE) slice-check || status=1; \
-	$(MAKE) fault-checks || status=1; \
-	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) readback || status=1; \
-	$(MAKE) readback-faults || status=1; \
+	$(OWN_CHECK) xcheck || status=1; \
+	$(OWN_CHECK) vt-mix || status=1; \
+	$(OWN_CHECK) clock-report CLOCK_ODB=$(PRACH_BUILD)/$(FINAL).odb CLOCK_SPEF=$(VIEWS_DIR)/prach.spef || status=1; \
+	$(OWN_CHECK) clock-report CLOCK_ODB=$(PRACH_BUILD)/$(FINAL).odb CLOCK_SPEF=$(VIEWS_DIR)/prach.spef CLOCK_CORNER=TT || status=1; \
+	$(OWN_CHECK) clock-report CLOCK_ODB=$(PRACH_BUILD)/$(FINAL).odb CLOCK_SPEF=$(VIEWS_DIR)/prach.spef CLOCK_CORNER=FF || status=1; \
+	$(OWN_CHECK) scan-shift SCAN_NETLIST=$(PRACH_BUILD)/$(FINAL).v SCAN_CHAINS=$(PRACH_BUILD)/chains.txt || status=1; \
+	$(OWN_CHECK) utilization || status=1; \
+	$(OWN_CHECK) slice-check || status=1; \
+	$(OWN_CHECK) fault-checks || status=1; \
+	$(OWN_CHECK) check-floorplan || status=1; \
+	$(OWN_CHECK) readback || status=1; \
+	$(OWN_CHECK) readback-faults || status=1; \
 	wait $$signoff_pid || status=1; \
 	cat $(SIGNOFF_LOG); \
 	exit $$status

@@ -109,9 +109,11 @@ foreach iterm $macro_pins {
     $iterm disconnect
 }
 
-# Give every clock gate the SLVT x5 cell and stand it among its registers
+# Give every clock gate the SLVT ICGx8DC cell and stand it among its registers
 # The legalizer moves the gates to free sites after the trunk is placed.
-set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
+# Against the x5 cell, the gate's stage fell from 62.6 to 44.2 ps at the
+# latest gated pin on global routes (run cts-4).
+set gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
 set gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -366,14 +368,15 @@ foreach pin $macro_pins {
 
 # Give each side's port registers a subtree of their own
 # The west group hangs early on its spine and the south group on the south
-# band's tree, each early enough to be delayed to the mean arrival.
+# band's tree, each early enough to be delayed to the mean arrival. Their
+# roots are the branch cell, as strong as the spines that drive them.
 set port_roots {}
 foreach side {west south} spine_net [list [[[lindex $west_spine 0] findITerm Y] getNet] [$block findNet clock_south]] {
     set group_sinks $sinks(ports_$side)
     if {[llength $group_sinks] == 0} {
         continue
     }
-    set port_root [place_clock_buffer clock_ports_$side BUFx8_ASAP7_75t_SL {*}[sink_centre $group_sinks]]
+    set port_root [place_clock_buffer clock_ports_$side $branch_master {*}[sink_centre $group_sinks]]
     [$port_root findITerm A] connect $spine_net
     set port_net [clock_net clock_ports_$side]
     [$port_root findITerm Y] connect $port_net
@@ -462,10 +465,10 @@ puts "Gated subtrees: $gate_index built, $branch_count branch and $leaf_count le
 # Give the trunk and spines double spacing on M4 to M7
 # The kit's width table allows only 0.032, 0.16, 0.288 um and up on M6 and
 # M7, so twice the minimum width is not a legal wire. A 0.16 um rule on M6
-# and M7 was tried: the global router then laid the trunk on M4 and M5 at
-# minimum width, and the flow has no layer range for single nets. The
-# trunk keeps the minimum width with double spacing, which the router
-# honours on whatever layer it takes.
+# and M7 was tried while clock nets could take M4 to M7: the global router
+# then laid the trunk on M4 and M5 at minimum width. The trunk keeps the
+# minimum width with double spacing; the clock layer range in the settings
+# now holds it, and every clock net above the leaves, to M6 and M7.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
@@ -492,6 +495,42 @@ detailed_placement
 set fixed [concat $trunk $north_spine $west_spine $south_spine $taps $port_roots]
 foreach inst $fixed {
     $inst setPlacementStatus FIRM
+}
+
+# Feed the clock gates of each region beside its spine's last buffer
+# A gated register lies three buffers (gate, branch, leaf) below its gate
+# and an ungated one a single leaf below the tree builder's tree, so the
+# gates leave the builder's nets. Gates within 40 um are grouped 4 to a
+# buffer, through one level of feed buffers when there are more than 8
+# groups, and a gate root beside the spine's last buffer drives them from
+# that buffer's input, so that the builder's root and levels are not on
+# a gate's path.
+set gate_feed_count 0
+foreach {group spine} [list west_north $north_spine west_south $west_spine south $south_spine] {
+    set net [$block findNet clock_$group]
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend items [list $iterm {*}[iterm_location $iterm]]
+        }
+    }
+    if {[llength $items] == 0} {
+        continue
+    }
+    set inputs [drive_groups clock_gate_feed_${group} [split_points $items 4 40.0] $branch_master]
+    if {[llength $inputs] > 8} {
+        set inputs [drive_groups clock_gate_trunk_${group} [split_points $inputs 8] $branch_master]
+    }
+    set driver [lindex $spine end]
+    set gate_root [place_clock_buffer clock_gate_root_$group $branch_master {*}[$driver getLocation]]
+    [$gate_root findITerm A] connect [[$driver findITerm A] getNet]
+    set feed_net [clock_net clock_gate_feed_$group]
+    [$gate_root findITerm Y] connect $feed_net
+    foreach input $inputs {
+        [lindex $input 0] connect $feed_net
+    }
+    incr gate_feed_count [llength $inputs]
+    puts "Gate feed $group: [llength $items] gates on [llength $inputs] buffers below [$gate_root getName]"
 }
 
 # Build the subtrees above the gates and the registers

@@ -9,7 +9,7 @@ source flow/scripts/load.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 
 source flow/scripts/release.tcl
 

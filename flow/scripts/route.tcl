@@ -30,6 +30,17 @@ proc report_route_drc {label} {
     puts "Routing DRC markers $label: $markers"
 }
 
+# End an incremental route, then route every net again and fail on overflow
+# With the non-leaf clock nets held to M6 and M7, the incremental route
+# after repair ended with overflow (GRT-0116) where a full route of the same
+# database had none (run cts-4). The incremental route is let end with
+# congestion, since repair only needs its estimates, and the full route that
+# follows gives detailed routing its guides and fails on any overflow.
+proc end_incremental_route {name} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/${name}_incremental.rpt
+    global_route -congestion_report_file $::env(REPORT_DIR)/${name}.rpt -verbose
+}
+
 # A database that holds global routes goes on to detailed routing
 if {![grt::have_routes]} {
 
@@ -47,7 +58,7 @@ if {![grt::have_routes]} {
     repair_timing -hold -hold_margin 8 -max_buffer_percent 2
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+    end_incremental_route congestion_repair
     estimate_parasitics -global_routing
     report_slack "Slack after repair at global route"
 
@@ -59,7 +70,7 @@ if {![grt::have_routes]} {
     repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2 -skip_last_gasp
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_long_nets.rpt
+    end_incremental_route congestion_long_nets
     estimate_parasitics -global_routing
     report_slack "Slack after buffering long nets"
     report_checks -path_delay max -group_path_count 5 -format end

@@ -6,7 +6,7 @@ source flow/scripts/settings.tcl
 source flow/scripts/load.tcl
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 source flow/scripts/release.tcl
 
 # Buffer every data port

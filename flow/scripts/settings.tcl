@@ -19,8 +19,13 @@ set pin_sides {
 set clock_pin_span 8.0
 
 # Routing layers
+# The clock nets above the leaves are routed on M6 and M7 (run cts-4: 57.6 ps
+# earlier at the latest pin than on M4 to M7), and timing from repair after
+# the tree on estimates clock wires as M6, which matched the global routes
+# there within 11 ps where the M5 estimate read 57 ps late.
 set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+set clock_layers {M6 M7}
+set clock_wire_layer M6
 
 # Scan
 set scan_master SDFHx1_ASAP7_75t_L
