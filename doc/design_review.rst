@@ -245,7 +245,10 @@ its routed figures and from the stage delays of the plan's rebuilt tree.
        specification counts the port driver and the derate.
      - cts-2 and route-2, against the specification's stage budget; cts-3
        and route-3 of the closing build; signoff-5 (430.4 ps at SS on
-       extracted parasitics, missed); tree-stage trials cts-4
+       extracted parasitics, missed); tree-stage trials cts-4 and cts-5;
+       signoff-6 (331.1 ps at SS on extracted parasitics, skew 49.1 ps,
+       met with the non-leaf clock nets on M6 and M7 and the gates fed
+       beside the spines)
    * - R19
      - The tree and the own clock report timed every clock wire as M5, so
        padding was chosen on the wrong wire delays and skew grew after
@@ -269,7 +272,8 @@ its routed figures and from the stage delays of the plan's rebuilt tree.
        without their wires.
      - Sign-off setup at SS: -55.1 ps in signoff-2 without the ECO round,
        +6.8 ps in signoff-3 after it (eco-2, eco-3), +15.7 ps in signoff-4
-       after both rounds (eco-4, eco-5), +15.8 ps in signoff-5
+       after both rounds (eco-4, eco-5), +15.8 ps in signoff-5, +8.9 ps
+       in signoff-6 with the tree of cts-5
    * - R21
      - A read register on a trunk tap at the easternmost channel would share
        about 60 ps of clock with the butterfly, losing setup on the
@@ -279,6 +283,6 @@ its routed figures and from the stage delays of the plan's rebuilt tree.
        clocks the butterfly. Macro clock pins and the registers inside the
        channels hang on the channel taps. Chains are ordered by leaf after
        the tree, and the links between leaves get hold buffers.
-     - Sign-off setup and hold (signoff-2, signoff-3, signoff-4, signoff-5:
-       both met),
+     - Sign-off setup and hold (signoff-2, signoff-3, signoff-4, signoff-5,
+       signoff-6: both met),
        hold buffers by class (cts-2, cts-3)

@@ -572,8 +572,8 @@ Scan and clock gating
 All flops are scan flops (``SDFHx1``) after the scan swap. Clock gates are
 ``ICGx1`` cells behind ``prach_clock_gate`` in the netlist, and their test
 enable is ``scan_en``. The clock tree stage swaps each gate to the SLVT
-``ICGx5`` and moves it to the centre of its registers, since the gate is a
-stage of the latest clock paths. The scan ports exist in the RTL with
+``ICGx8DC`` (``ICGx5`` up to run cts-3) and moves it to the centre of its
+registers, since the gate is a stage of the latest clock paths. The scan ports exist in the RTL with
 ``scan_out`` tied low. The flow stitches the chains after the clock tree,
 one set per clock domain and without lockup latches: the flops of one leaf
 are linked in sequence and the leaves are visited by location, so that
@@ -737,19 +737,35 @@ registers joined by logic share as much of the tree as the geometry allows:
   pin and a tree of the registers that stand in that channel. The read
   registers at the channel bottoms hang on the south band's tree, which
   also clocks the butterfly.
-* The tree builder puts the clock gates of each tree on a tree of their own,
-  clustered 4 within 40 um, and the flops without a gate 24 within 30 um.
-  Below a gate there are at most two buffer levels, built by location: a
-  BUFx16f branch drives up to 12 leaves and a BUFx12f leaf drives 16 or more
-  flops.
-* The trunk and spine nets carry a rule of double spacing at minimum width
-  on M4 to M7. The kit's width table allows only 0.032, 0.16 and 0.288 um
-  and up on M6 and M7, so double width is not a legal wire there. A 0.16 um
-  rule on M6 and M7 was tried first, and the global router then laid the
-  trunk on M4 and M5 at minimum width. The flow has no layer range for
-  single nets, so neither the layer range nor the width of the plan is held.
-* The port registers of each side hang on a subtree of their own, delayed
-  to the mean arrival of ``clk``. Every clock buffer and clock gate is SLVT.
+* The clock gates of each west half and of the south band leave the tree
+  builder's nets. Gates within 40 um are grouped 4 to a BUFx16f, through
+  one more level of feed buffers where a region has more than 8 groups,
+  and a gate root beside the spine's last buffer drives them from that
+  buffer's input. A gate is then two or three buffers below the spine,
+  where the tree builder's root, level and cluster buffer made three or
+  four, since a gated register lies three buffers below its gate and an
+  ungated one a single leaf below the builder's tree. The tree builder
+  clusters the flops without a gate 24 within 30 um. Below a gate there
+  are at most two buffer levels, built by location: a BUFx16f branch
+  drives up to 12 leaves and a BUFx12f leaf drives 16 or more flops. Every
+  gate is an ICGx8DC, which drives a gate's 46 fF in 41 ps at SS against
+  64 ps for the ICGx5.
+* Clock nets that reach no register (trunk, spines, taps, gate feeds and
+  the levels above the leaves) are routed on M6 and M7, since the global
+  router gives the clock layer range to such nets; leaf nets take the
+  signal range, M2 to M7. The trunk and spine nets also carry a rule of
+  double spacing at minimum width. The kit's width table allows only
+  0.032, 0.16 and 0.288 um and up on M6 and M7, so double width is not a
+  legal wire there; a 0.16 um rule was tried first, and the global router
+  then laid the trunk on M4 and M5 at minimum width. The plan's width is
+  therefore not held, and its layers are.
+* The port registers of each side hang on a subtree of their own under a
+  BUFx16f, delayed to the mean arrival of ``clk``. Every clock buffer and
+  clock gate is SLVT.
+* Repair after the tree times clock wires as M6, the layer of the long
+  clock nets: on the placement of signoff-5 this estimate puts the tree's
+  pins between 313.1 and 358.6 ps against 323.5 to 364.4 ps on global
+  routes, where the M5 estimate read 325.5 to 421.6 ps (run cts-4).
 * Padding is chosen on global routes. Each round times the tree, puts delay
   buffers ahead of the highest inputs whose subtrees end early, and routes
   them again incrementally.
@@ -912,9 +928,27 @@ a gated register lies three more buffers below its gate. Giving the clock
 nets that reach no register the layer range M6 to M7, the gates the
 ICGx8DC, and the gates a root of their own beside each spine's last
 buffer took the tree from 425.2 to 464.8 ps to 323.8 to 367.8 ps on
-global routes at 4_cts. That layer range makes the incremental global
-route after repair fail with congestion, so these changes are kept with
-the run record and are not in the flow.
+global routes at 4_cts. That layer range made the incremental global
+route after repair fail with congestion (GRT-0116) where a full route of
+the same database had none, and repair, which timed clock wires as M5,
+read the new tree 57 ps late. Since commit 88ef618 the flow builds this
+tree, repair times clock wires as M6, and each incremental global route
+ends with congestion allowed and is followed by a full route that fails
+on overflow (run cts-5: no overflow on any of the three full routes, and
+-56.1 ps at SS after global-route repair against -70.4 ps with the
+earlier tree). Routed and extracted, the closing build's 6_final
+(signoff-6, timed by ``scripts/clock_report.tcl`` on the parasitics that
+its first ECO round reads) is reached between 282.0 and 327.9 ps at SS
+(skew 45.8 ps), 226.8 and 267.8 ps at TT (skew 41.0 ps) and 190.7 and
+240.8 ps at FF (skew 50.1 ps), against 356.5 to 430.5 ps at SS for the
+earlier tree: the insertion target is met with 22.1 ps to spare before
+the ECO rounds. After both rounds, 6_eco2 is reached between 282.0 and
+331.1 ps at SS (skew 49.1 ps), 226.8 and 267.8 ps at TT (skew 41.0 ps)
+and 190.7 and 240.9 ps at FF (skew 50.2 ps), by ``make clock-report`` in
+the same run. The latest pin there, a halfband product register, stands
+3.2 ps past 6_final's latest arrival, although the rounds keep their
+clock moves inside 6_final's window; which edit or rerouted wire moved
+it was not traced.
 
 Clock moves of the ECO round
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

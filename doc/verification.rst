@@ -190,7 +190,8 @@ run on a deliberately bad input and failed.
      - SLVT share of cells at most 35%, and every clock buffer SLVT.
    * - ``make clock-report``
      - Insertion delay from ``clk`` to every register and macro clock pin at
-       most 350 ps, and skew at most 80 ps, at the slow corner.
+       most 350 ps, and skew at most 80 ps, at the slow corner;
+       ``make signoff`` also runs it at TT and FF (``CLOCK_CORNER``).
    * - ``make scan-shift``
      - A pattern shifted through every chain of the routed netlist. Every
        scan flop but the synchronizers' first stages must be on an intact
@@ -247,3 +248,12 @@ what follows from them, differ (second round: +12.6 ps of setup before
 its edits in signoff-5 against +13.2 ps in eco-7; 205 hold buffers
 against 206). The cause has not been found. Figures are therefore quoted
 only from the run that made them.
+
+At commit 88ef618 the closing ``make signoff`` of signoff-6 and the routed
+trial of cts-5, which started from signoff-5's ``3_place.odb``, wrote the
+same ``4_tree.odb`` byte for byte, equal to cts-4's trial F, and their
+``4_repair`` and ``5_grt`` logs give the same slack lines and global-route
+wire lengths. signoff-6's placement reports signoff-5's HPWL; its
+databases from 2_floorplan on differ from signoff-5's in their bytes,
+since the settings' clock layer range, which changed, is stored with
+them.
