@@ -68,6 +68,24 @@ specification's 350 ps. The latest pin at SS is
 ``u_fft.difference_hold_q[2]``, and at TT and FF
 ``u_fft.u_butterfly.difference_real[15]``.
 
+Hold buffers by class (``scripts/hold_classes.tcl`` on this build's
+4_cts, by hand after the run), against cts-3's on the earlier tree::
+
+    hold_classes: 1782 hold buffers, 1156 on scan links, 32 on macro inputs, 594 on functional paths
+    (cts-3: 2350 hold buffers, 1583 on scan links, 27 on macro inputs, 740 on functional paths)
+
+Layers of the nets under the trunk rule (``scripts/trunk_layers.tcl`` on
+6_eco2, by hand after the run)::
+
+    trunk_layers: clock_spine_south_net_1 (clock_trunk): M2 0.2, M3 0.4, M4 0.1, M5 0.0, M6 0.9, M7 84.5 um
+    trunk_layers: clock_spine_west_net_1 (clock_trunk): M2 0.1, M3 0.4, M4 0.4, M5 0.3, M6 38.4, M7 77.2 um
+    trunk_layers: clock_spine_north_net_0 (clock_trunk): M2 0.7, M3 1.9, M4 0.3, M5 0.0, M6 86.2, M7 100.8 um
+    trunk_layers: clk (clock_trunk): M3 0.1, M4 0.3, M5 0.1, M6 83.8, M7 6.4 um
+    trunk_layers: clock_trunk_net_0 (clock_trunk): M2 0.2, M3 1.2, M4 0.6, M5 0.9, M6 108.9 um
+
+Below M6 only the stubs at the pins remain (at most 2.6 um a net), where
+route-2 had laid 6.2 um of ``clk`` on M5.
+
 ECO rounds
 ----------
 
