@@ -83,7 +83,7 @@ Layers of the nets under the trunk rule (``scripts/trunk_layers.tcl`` on
     trunk_layers: clk (clock_trunk): M3 0.1, M4 0.3, M5 0.1, M6 83.8, M7 6.4 um
     trunk_layers: clock_trunk_net_0 (clock_trunk): M2 0.2, M3 1.2, M4 0.6, M5 0.9, M6 108.9 um
 
-Below M6 only the stubs at the pins remain (at most 2.6 um a net), where
+Below M6 only the stubs at the pins remain (at most 2.9 um a net), where
 route-2 had laid 6.2 um of ``clk`` on M5.
 
 ECO rounds
