@@ -1,5 +1,5 @@
 signoff-6: make signoff from a clean checkout with the tree of cts-5
-===================================================================
+====================================================================
 
 A clean clone of commit 88ef618 in an empty folder, with a link to the
 shared lock beside it, and one command::
