@@ -148,7 +148,7 @@ foreach net [$block getNets] {
         set changed($name) 1
     }
 }
-foreach name [array names changed] {
+foreach name [lsort [array names changed]] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

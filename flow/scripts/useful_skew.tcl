@@ -128,7 +128,7 @@ proc delay_capture_leaves {setup_margin hold_margin rounds} {
 
         # Delay each leaf whose flops can all afford it
         set added 0
-        foreach name [array names failing] {
+        foreach name [lsort [array names failing]] {
             set net [$block findNet $name]
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} {
@@ -255,7 +255,7 @@ proc advance_launch_leaves {setup_margin hold_margin rounds} {
 
         # Remove each pad whose clock pins can all afford it
         set removed 0
-        foreach name [array names pads] {
+        foreach name [lsort [array names pads]] {
             set pad [$block findInst $name]
             if {$pad eq "NULL"} {
                 continue
@@ -318,6 +318,16 @@ proc advance_launch_leaves {setup_margin hold_margin rounds} {
 # round times the nets that it changes without their wires. A clock
 # gate is never skipped, since the flop would then lose its gating.
 
+# Database instances in the order of their names
+# An lsort of the handles themselves orders them by memory address, which
+# differs between runs, and each clock move changes the room of the flops
+# after it: three runs of the round on one 6_final moved 114 and 9, 116 and
+# 7, and 116 and 7 flops in its two rounds (runs signoff-6 and eco-8).
+proc sort_by_name {insts} {
+    set block [ord::get_db_block]
+    return [lmap name [lsort -unique [lmap inst $insts {$inst getName}]] {$block findInst $name}]
+}
+
 # The end and start flops of setup paths with less slack than the limit
 # (ps), as lists of database instances
 proc failing_flops {limit} {
@@ -333,7 +343,7 @@ proc failing_flops {limit} {
             lappend starts [sta::sta_to_db_inst [get_cells -of_objects $start]]
         }
     }
-    return [list [lsort -unique $ends] [lsort -unique $starts]]
+    return [list [sort_by_name $ends] [sort_by_name $starts]]
 }
 
 # Least setup slack on the given pins of a flop, less the margin
@@ -441,7 +451,7 @@ proc swap_failing_flops {limit rounds} {
     for {set round 1} {$round <= $rounds} {incr round} {
         lassign [failing_flops $limit] ends starts
         set moved 0
-        foreach flop [lsort -unique [concat $ends $starts]] {
+        foreach flop [sort_by_name [concat $ends $starts]] {
             set master [[$flop getMaster] getName]
             if {![regexp {^(SDF[A-Z]+x[0-9]+)_ASAP7_75t_(L|R)$} $master -> base vt]} {
                 continue
@@ -455,5 +465,13 @@ proc swap_failing_flops {limit rounds} {
             break
         }
     }
+
+    # Time every path again after the swaps
+    # OpenSTA's running worst slack kept a stale value for the scan input of
+    # a swapped flop: after the swaps of the first round on signoff-6's
+    # 6_final it read -808.4 ps at integrator1_i[29]/SI of the CIC's antenna
+    # 7, whose own slack was +289.7 ps, while every path read +16.3 ps at
+    # worst (run eco-8).
+    sta::arrivals_invalid
     return $swapped
 }
