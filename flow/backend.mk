@@ -9,7 +9,7 @@ VIEW_THREADS = 4
 TREE_THREADS = 4
 TREE_STAGE = cd $(PRACH_ROOT) && FLOW_THREADS=$(TREE_THREADS) flow/stage.sh
 
-.PHONY: cts route final eco eco2 gds lef netlist sdc spef liberty views signoff
+.PHONY: cts route final eco eco2 eco3 gds lef netlist sdc spef liberty views signoff
 
 # Clock tree, scan chains by leaf, then repair in the functional mode and
 # hold in scan shift
@@ -59,12 +59,23 @@ eco2: eco
 	cd $(PRACH_ROOT) && FLOW_THREADS=$(ROUTE_THREADS) ECO_EDITS=flow/scripts/eco_hold.tcl ECO_SPEF_DIR=$(ECO2_SPEF_DIR) \
 		flow/stage.sh 6_eco2 flow/scripts/eco.tcl $(PRACH_BUILD)/6_eco.odb $(PRACH_BUILD)/6_eco2.odb flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/eco_hold.tcl flow/scripts/useful_skew.tcl
 
+# Third ECO round on the second round's routed result
+# The second round's own routing moves wires of nets that it never edited
+# (run eco-8), so its result is extracted again and a third round
+# (flow/scripts/eco_margin.tcl) repairs hold where that extraction reads
+# under the margin.
+ECO3_SPEF_DIR ?= $(PRACH_ROOT)/build/eco3_spef
+eco3: eco2
+	$(call extract_spef,$(PRACH_BUILD)/6_eco2.odb,$(ECO3_SPEF_DIR))
+	cd $(PRACH_ROOT) && FLOW_THREADS=$(ROUTE_THREADS) ECO_EDITS=flow/scripts/eco_margin.tcl ECO_SPEF_DIR=$(ECO3_SPEF_DIR) \
+		flow/stage.sh 6_eco3 flow/scripts/eco.tcl $(PRACH_BUILD)/6_eco2.odb $(PRACH_BUILD)/6_eco3.odb flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/eco_margin.tcl flow/scripts/eco_hold.tcl flow/scripts/useful_skew.tcl
+
 # Hand-off views
-# They are written from the second ECO round's database, or from another
-# stage with FINAL=6_eco or FINAL=6_final. Each view is written in a session
-# of its own, and each timing model in a session of its corner.
-FINAL ?= 6_eco2
-FINAL_TARGET = $(if $(filter 6_eco2,$(FINAL)),eco2,$(if $(filter 6_eco,$(FINAL)),eco,final))
+# They are written from the third ECO round's database, or from another
+# stage with FINAL=6_eco2, FINAL=6_eco or FINAL=6_final. Each view is written
+# in a session of its own, and each timing model in a session of its corner.
+FINAL ?= 6_eco3
+FINAL_TARGET = $(if $(filter 6_eco3,$(FINAL)),eco3,$(if $(filter 6_eco2,$(FINAL)),eco2,$(if $(filter 6_eco,$(FINAL)),eco,final)))
 VIEWS_DIR := $(PRACH_ROOT)/build/views
 run_view = cd $(PRACH_ROOT) && VIEW=$(1) $(2) VIEWS_ODB=$(PRACH_BUILD)/$(FINAL).odb VIEWS_DIR=$(VIEWS_DIR) \
 	openroad -exit -no_init -threads $(VIEW_THREADS) flow/scripts/views.tcl > $(VIEWS_DIR)/$(3).log 2>&1 \

@@ -6,7 +6,7 @@
 
 set -uo pipefail
 build=${BUILD:-build/prach}
-final=${FINAL:-6_eco2}
+final=${FINAL:-6_eco3}
 work=build/checks/faults
 mkdir -p $work
 failed=0

@@ -2,10 +2,10 @@ include = "signoff/prach.limits.toml"
 design = "design.json"
 patience = 4
 
-# The last stage's database: 6_eco2, written by the second ECO round on the
-# first round's 6_eco
+# The last stage's database: 6_eco3, written by the third ECO round on the
+# second round's 6_eco2
 [vars]
-final = "6_eco2"
+final = "6_eco3"
 
 [files]
 synth = "build/prach/1_synth.v"

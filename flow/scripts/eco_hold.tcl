@@ -18,9 +18,12 @@
 # margin is 10 ps. Sign-off's typical corner is not in this view; its hold
 # lay between the slow and fast corners' in signoff-3 (+7.5 ps at TT).
 
-set eco2_setup_margin 10.0
-set eco2_hold_margin 10.0
-set eco2_slew_bar 50.0
+# Margins (ps) and the clock slew bar, unless the third round has set its own
+foreach {name value} {eco2_setup_margin 10.0 eco2_hold_margin 10.0 eco2_slew_bar 50.0 eco2_label ECO2} {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
 
 # Clock pins whose slew is over the bar get a buffer of their own
 # The first round takes launching flops off their leaf onto the net above
@@ -58,24 +61,24 @@ proc buffer_slow_clock_pins {bar} {
         }
         incr count
         insert_clock_delay $clock_pin $master
-        puts [format "ECO2: %s/CLK at %.1f ps of clock slew gets clock_skew_%d" [$inst getName] $slew $::skew_index]
+        puts [format "%s: %s/CLK at %.1f ps of clock slew gets clock_skew_%d" $::eco2_label [$inst getName] $slew $::skew_index]
     }
     global_connect
     return $count
 }
-puts "ECO2: [buffer_slow_clock_pins $eco2_slew_bar] clock pins over $eco2_slew_bar ps buffered"
+puts "$eco2_label: [buffer_slow_clock_pins $eco2_slew_bar] clock pins over $eco2_slew_bar ps buffered"
 report_slack "Slack after buffering the slow clock pins"
 
 set setup_wns [sta::worst_slack -corner slow -max]
 if {$setup_wns < $eco2_setup_margin} {
-    puts [format "ECO2: setup %.1f ps under the %.1f ps margin, sizing" $setup_wns $eco2_setup_margin]
+    puts [format "%s: setup %.1f ps under the %.1f ps margin, sizing" $eco2_label $setup_wns $eco2_setup_margin]
     if {[catch {repair_timing -setup -setup_margin $eco2_setup_margin -repair_tns 100 -max_passes 3 \
             -skip_last_gasp -skip_buffering -skip_gate_cloning} message]} {
-        puts "ECO2: setup sizing stopped ($message)"
+        puts "$eco2_label: setup sizing stopped ($message)"
     }
-    report_slack "Slack after the second round's sizing"
+    report_slack "Slack after the sizing of the round"
 } else {
-    puts [format "ECO2: setup %.1f ps, no sizing" $setup_wns]
+    puts [format "%s: setup %.1f ps, no sizing" $eco2_label $setup_wns]
 }
 repair_timing -hold -hold_margin $eco2_hold_margin -max_buffer_percent 1
-report_slack "Slack after the second round's hold repair"
+report_slack "Slack after the hold repair of the round"
