@@ -19,7 +19,8 @@ log=$build/logs/$name.log
 hash_file=${output%.*}.hash
 
 # Hash the stage's inputs and settings
-# Only the constraints of the stage's own mode count.
+# Only the constraints of the stage's own mode count, and the placement
+# setting is part of the hash.
 mode=${MODE:-func}
 inputs=("$script" flow/scripts/load.tcl flow/scripts/settings.tcl flow/scripts/pins.tcl flow/scripts/regions.tcl flow/scripts/release.tcl flow/constraints/common.sdc "flow/constraints/$mode.sdc" "$input" "$@")
 for file in "${inputs[@]}"; do
@@ -28,7 +29,7 @@ for file in "${inputs[@]}"; do
         exit 1
     fi
 done
-hash=$( (sha256sum "${inputs[@]}" | cut -d' ' -f1; echo "MODE=$mode") | sha256sum | cut -d' ' -f1)
+hash=$( (sha256sum "${inputs[@]}" | cut -d' ' -f1; echo "MODE=$mode"; echo "PLACE_TIMING_DRIVEN=${PLACE_TIMING_DRIVEN:-1}") | sha256sum | cut -d' ' -f1)
 
 # Skip a stage whose inputs are unchanged
 if [[ -f $output && -f $hash_file && $(cat "$hash_file") == "$hash" ]]; then

@@ -29,8 +29,11 @@ step() {
 # Start the flow through global placement in the background
 # The flow is the longest path, so the steps beside it run at a lower
 # priority. Placement gains nothing above four threads, and the stages
-# write the same databases at 3, 4 and 8 threads.
-FLOW_THREADS=4 make flow-ci >build/ci/flow.log 2>&1 &
+# write the same databases at 3, 4 and 8 threads. CI's checks on the
+# placed database judge constraints, taps, macros, supplies, pins and
+# chains, not slack, so placement leaves out its timing-driven rounds
+# here; make signoff keeps them.
+FLOW_THREADS=4 PLACE_TIMING_DRIVEN=0 make flow-ci >build/ci/flow.log 2>&1 &
 flow_pid=$!
 echo "[ci] flow through global placement started"
 
