@@ -82,3 +82,46 @@ if {$setup_wns < $eco2_setup_margin} {
 }
 repair_timing -hold -hold_margin $eco2_hold_margin -max_buffer_percent 1
 report_slack "Slack after the hold repair of the round"
+
+# Put each new hold buffer beside the loads that it delays
+# Repair places a hold buffer between the driver and the load, which
+# shortens the driver's net for its other loads, and the round times that
+# net on its old extracted wire. In signoff-6's second round hold12096 on
+# u_input.beat_q[11]/QN stood 20 um from the flop, the net fell from 6.7 to
+# 3.5 fF, and the flop's path to u_input.in_q[11] read 7.2 ps less hold in
+# sign-off than in the round's view (run eco-8). Beside its loads the
+# buffer leaves the driver's net about as long as the round timed it.
+proc place_hold_buffers_at_loads {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[info exists ::cell_before([$inst getName])] || ![string match hold* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            lassign [$load getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] == 0} {
+            continue
+        }
+        set x [expr {round(([tcl::mathop::+ {*}$xs] / [llength $xs]) - [[$inst getMaster] getWidth] / 2)}]
+        set y [expr {round(([tcl::mathop::+ {*}$ys] / [llength $ys]) - [[$inst getMaster] getHeight] / 2)}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    return $moved
+}
+puts "$eco2_label: [place_hold_buffers_at_loads] new hold buffers placed beside their loads"
