@@ -321,8 +321,9 @@ proc advance_launch_leaves {setup_margin hold_margin rounds} {
 # Database instances in the order of their names
 # An lsort of the handles themselves orders them by memory address, which
 # differs between runs, and each clock move changes the room of the flops
-# after it: three runs of the round on one 6_final moved 114 and 9, 116 and
-# 7, and 116 and 7 flops in its two rounds (runs signoff-6 and eco-8).
+# after it: five runs of the round on one 6_final moved 114 and 9, 116 and
+# 7 (twice), 117 and 6, and 114 and 9 flops in its first two move rounds
+# (runs signoff-6 and eco-8).
 proc sort_by_name {insts} {
     set block [ord::get_db_block]
     return [lmap name [lsort -unique [lmap inst $insts {$inst getName}]] {$block findInst $name}]
