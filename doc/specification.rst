@@ -1020,6 +1020,25 @@ leaves instead of four and its own estimate read +24.9 ps of setup, and
 the second round buffered the same two clock pins and put in 206 hold
 buffers (run eco-7).
 
+The second round's own routing also moves wires of nets that it never
+edited, and a hold buffer that it places between a driver and a far load
+shortens the driver's net for its other loads. On signoff-6's 6_eco2 the
+buffer on ``u_input.beat_q[11]`` took that flop's net from 6.68 to
+3.53 fF, and its path to ``u_input.in_q[11]`` read +4.6 ps of hold at FF in
+sign-off against +11.8 ps in the round's view (run eco-8). Every hold
+buffer of the second and third rounds is therefore placed beside the loads
+that it delays, and a third round (``flow/scripts/eco_margin.tcl``, stage
+``6_eco3``) extracts the second round's routed result, applies the second
+round's rules to it with a 12 ps hold margin, and routes again. Its edits
+are few, so its routing moves little, and the 2 ps above the 10 ps that
+the integration notes give cover what it does move. The final database is
+6_eco3.
+
+Each round visits flops and leaves in the order of their names. Before,
+the single-flop moves took their flops in the order of their memory
+addresses, and five runs of the first round on one database moved four
+different sets of flops (run eco-8).
+
 The ``pclk`` tree is local to the APB slave.
 
 Slices
