@@ -246,8 +246,11 @@ and repairs came out equal in all three, but its legalization gave
 541,138.6, 541,137.2 and 541,138.4 um of HPWL, so the 6_eco databases, and
 what follows from them, differ (second round: +12.6 ps of setup before
 its edits in signoff-5 against +13.2 ps in eco-7; 205 hold buffers
-against 206). The cause has not been found. Figures are therefore quoted
-only from the run that made them.
+against 206). Figures are therefore quoted only from the run that made
+them. The cause was found later (run eco-8): the round's single-flop
+moves took their flops in the order of their memory addresses, and each
+move changes the room of the flops after it, so five runs on one 6_final
+moved four different sets of flops.
 
 At commit 88ef618 the closing ``make signoff`` of signoff-6 and the routed
 trial of cts-5, which started from signoff-5's ``3_place.odb``, wrote the
@@ -257,3 +260,9 @@ wire lengths. signoff-6's placement reports signoff-5's HPWL; its
 databases from 2_floorplan on differ from signoff-5's in their bytes,
 since the settings' clock layer range, which changed, is stored with
 them.
+
+Since commit 75ac379 the rounds visit flops and leaves by name. Two copies
+of the first and second rounds on signoff-6's 6_final, run at different
+times with different memory layouts, each on 12 threads as ``make`` runs
+them, wrote DEFs, netlists and extractions that are equal by hash with
+their dates removed (run eco-9). The third round was run once there.

@@ -92,13 +92,13 @@ Sign-off read +4.6 ps of hold at FF on signoff-6's 6_eco2 where the second
 round's view had ended at +10.0 ps. Two-corner sessions of the flow's own
 load script on each database with its own extraction:
 
-=========================  ===================  ============================
-Endpoint (hold at FF)      Round's view (6_eco) Routed result (6_eco2)
-=========================  ===================  ============================
-u_input.in_q[11]/D         +11.8 ps             +4.6 ps, as in sign-off
-odd_line_q[301]/SI (HB2)   +12.8 ps             +7.8 ps
-odd_line_i[306]/SI (HB2)   +10.0 ps             +9.9 ps
-=========================  ===================  ============================
+=========================  ====================  ============================
+Endpoint (hold at FF)      Round's view (6_eco)  Routed result (6_eco2)
+=========================  ====================  ============================
+u_input.in_q[11]/D         +11.8 ps              +4.6 ps, as in sign-off
+odd_line_q[301]/SI (HB2)   +12.8 ps              +7.8 ps
+odd_line_i[306]/SI (HB2)   +10.0 ps              +9.9 ps
+=========================  ====================  ============================
 
 The same session on 6_eco2 reads +4.600 ps, equal to sign-off's single-
 corner figure, so the difference is in the database and not in the
