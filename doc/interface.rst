@@ -188,32 +188,67 @@ Addr   Name         Access    Bits            Reset       Meaning
 0x008  FREQ0        RW        [17:0]          0           Frequency word of channel 0, 0 to 196,607 in
                                                           steps of 625 Hz
 0x00C  FREQ1        RW        [17:0]          0           Frequency word of channel 1, only when NCH = 2
-0x010  STATUS       RW1C, RO  [11:8], [3:0]   0 (sticky)  Sticky and live status, see below
+0x010  STATUS       RW1C, RO  [23:16],        0 (sticky)  Sticky and live status, see below
+                              [11:8], [3:0]
 0x014  OCC_COUNT    RO        [15:0]          0           Occasions sent completely
 0x018  DROP_COUNT   RO        [15:0]          0           Occasion requests dropped
-0x01C  INFO         RO        [27:16], [1:0]  constant    D = 1174 in 27:16, NCH in 1:0
+0x01C  INFO         RO        [27:16],        constant    D = 1174 in 27:16, REVISION in 7:4, NCH in
+                              [7:4], [1:0]                1:0
 =====  ===========  ========  ==============  ==========  ==============================================
 
 Unused bits read 0, and CTRL bits at or above NCH ignore writes. OCC_COUNT
-and DROP_COUNT are cleared by the core reset and wrap at 65,536. INFO reads
-0x04960001 when NCH = 1 and 0x04960002 when NCH = 2.
+and DROP_COUNT are cleared by the core reset and wrap at 65,536. REVISION is
+1 for the design with the overload flags, and the design before them reads 0
+there. INFO therefore reads 0x04960011 when NCH = 1 and 0x04960012 when
+NCH = 2 (0x04960001 and 0x04960002 before revision 1).
 
-===  ===========  ======  ===================================================================
-Bit  Name         Kind    Set when
-===  ===========  ======  ===================================================================
-0    TAG_ERR      sticky  a beat with an unexpected tag was discarded
-1    SHORT_FRAME  sticky  a tag-0 beat came fewer than nine cycles after the previous processed one
-2    STRAY_OCC    sticky  ``occ_start`` was high without a processed tag-0 beat
-3    OCC_DROP     sticky  an occasion request was dropped
-8    CFG_VALID    live    the core holds a configuration sent since its last reset
-9    CORE_RESET   live    the core is in reset
-10   BUSY         live    an occasion is in capture, transform or output
-11   CFG_PENDING  live    a configuration write has not yet been taken by the core
-===  ===========  ======  ===================================================================
+=====  ===========  ======  ===================================================================
+Bit    Name         Kind    Set when
+=====  ===========  ======  ===================================================================
+0      TAG_ERR      sticky  a beat with an unexpected tag was discarded
+1      SHORT_FRAME  sticky  a tag-0 beat came fewer than nine cycles after the previous processed one
+2      STRAY_OCC    sticky  ``occ_start`` was high without a processed tag-0 beat
+3      OCC_DROP     sticky  an occasion request was dropped
+8      CFG_VALID    live    the core holds a configuration sent since its last reset
+9      CORE_RESET   live    the core is in reset
+10     BUSY         live    an occasion is in capture, transform or output
+11     CFG_PENDING  live    a configuration write has not yet been taken by the core
+16+a   OVERLOAD     sticky  a stage output of antenna a (0 to 7) stood at full scale
+=====  ===========  ======  ===================================================================
 
 You clear a sticky bit by writing 1 to it. Writes to the live bits are
-ignored. The sticky bits are cleared by ``presetn`` and kept through a core
-reset.
+ignored. The sticky bits, OVERLOAD among them, are cleared by ``presetn``
+and kept through a core reset.
+
+Overload flags
+--------------
+
+OVERLOAD bit 16 + a is set when an output of antenna a's shifter, CIC, HB1
+or HB2 stands at either full-scale code of its width. The specification
+defines which outputs count, including the transients after an occasion
+start. The event is the ``clk`` edge at which the stage's output register
+takes that output. It follows the edge that accepts the antenna's beat in the
+frame that completes the output by this many edges:
+
+=======  =================================  ==================
+Stage    Frames that complete an output     Edges after accept
+=======  =================================  ==================
+Shifter  every frame                        15
+CIC      decimation count 23 modulo 24      28 to 56
+HB1      decimation counts 47 and 95        55 to 184
+HB2      decimation count 95                129 to 595
+=======  =================================  ==================
+
+The ranges were measured on the released RTL with frames of 9, 10 and
+12 cycles and every beat present. The shifter's figure is fixed by its
+pipeline.
+
+The bit then reads 1 in every STATUS read that completes at a ``pclk`` edge
+more than 2 ``clk`` periods plus 4 ``pclk`` periods after the event
+(41.8 ns at the functional rates). A read that completes no later than
+2 ``clk`` periods plus 2 ``pclk`` periods after the event returns the bit as
+it was before. Between the two either value can be read. This holds while
+both resets are high and no clear meets the event (see the outcomes below).
 
 Errors
 ------
@@ -273,12 +308,47 @@ counter, buffer or stream.
      - The bit stays set. A single event is seen on the ``pclk`` side for
        two or three cycles, so a clear in the first two cycles after the bit
        reads 1 may not take. Read STATUS again after a clear.
+   * - OVERLOAD bit cleared in the ``pclk`` cycle in which a new event of
+       its antenna is first seen
+     - The bit stays set. Setting wins over clearing in the same cycle.
+   * - OVERLOAD bit cleared in the cycles around an event
+     - The event is seen for two or three ``pclk`` cycles, starting one
+       cycle before the bit first reads 1. A clear that completes before
+       that window clears the bit, and the event sets it again. A clear
+       inside the window does not take, and one after it clears the bit.
+   * - Events of several antennas in one ``clk`` cycle
+     - Every bit is set. Each antenna has its own lane and synchronizer, so
+       the bits may first read 1 one ``pclk`` cycle apart.
+   * - Events of several antennas in consecutive ``clk`` cycles
+     - Every bit is set and none is lost.
+   * - Events of one antenna less than 32 ``clk`` cycles apart
+     - They merge into one level, which is seen until 32 cycles after the
+       last of them plus the synchronizer, and the bit is set once. A clear
+       does not take while the level is seen, so an antenna whose shifter
+       stands at full scale on every frame keeps its bit set however often
+       you clear it.
+   * - Events of one antenna more than 32 ``clk`` cycles plus 2 ``pclk``
+       periods apart
+     - Each is seen on its own. A clear that completes between them takes,
+       and the later event sets the bit again. Events between the two
+       spacings may be seen as one.
    * - Event in the last cycles before a core reset
-     - The core reset clears the stretched event, so the sticky bit may or
-       may not be set. The order is free.
+     - The core reset clears the stretched event, and for OVERLOAD also the
+       event register in the core, so the sticky bit may or may not be set.
+       The order is free.
    * - Event while ``presetn`` is low
      - The bit is cleared during the APB reset and may be set just after it
        ends, if the event is still being seen.
+   * - OVERLOAD in the first read after ``presetn`` rises
+     - The access waits for the slave's synchronized reset to end, as every
+       access does. A bit then reads 0 unless its antenna's event was still
+       being seen when the reset ended, or a new one has come since. An
+       antenna that overloads on every frame reads 1.
+   * - OVERLOAD in the first read after ``rst_n`` rises
+     - The bits read as they stood before the core reset, which does not
+       touch them. The stages produce no output while the core is in reset,
+       and the first event after it can come only from the first processed
+       frame, 15 ``clk`` edges after its beat is accepted.
    * - Counter read while the core is in reset
      - Completes at once with PSLVERR.
    * - Counter read when the core reset arrives
