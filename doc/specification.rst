@@ -21,6 +21,10 @@ buffer. Where this page describes one channel ``c``, the second is identical.
 Ports, stream rules and registers are given in the interface specification,
 and what the chip must provide is given in the integration notes.
 
+Revision 1 adds an overload flag per antenna (see overload flags below). It
+is made as an ECO on the released routed database, and INFO reports the
+revision.
+
 
 Rates and cycle budget
 ======================
@@ -465,6 +469,104 @@ pipeline. The workload run of the testbench measures the drain with
 ``NCH = 1`` the limit leaves about 142,000 cycles for backpressure.
 
 
+Overload flags
+==============
+
+Each antenna has a sticky overload flag in STATUS, so that the radio unit's
+gain control can tell which antenna drove the PRACH path to full scale.
+
+Detection
+---------
+
+The flag of antenna ``a`` is set when a narrowing output of that antenna's
+path stands at either full-scale code of its width, in I or in Q. The code
+counts whether saturation clamped the value there or the rounding reached it
+exactly (I = Q = -32,768 gives -131,072 at phase 0 without a clamp). Each
+output is taken from its stage's output register in a cycle in which the
+stage's valid flag is set, with the antenna number that travels beside it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 24 54
+
+   * - Stage
+     - Width
+     - Full-scale codes
+     - Registers (I, Q, antenna, valid)
+   * - Shifter
+     - 18
+     - 131,071 and -131,072
+     - ``shift_i``, ``shift_q``, ``shift_antenna``, ``shift_valid``
+   * - CIC
+     - 20
+     - 524,287 and -524,288
+     - ``out_i``, ``out_q``, ``out_antenna``, ``out_valid`` of ``u_cic``
+   * - HB1
+     - 20
+     - 524,287 and -524,288
+     - the same registers of ``u_hb1``
+   * - HB2
+     - 18
+     - 131,071 and -131,072
+     - the same registers of ``u_hb2``, ahead of channel 1's offset
+       register
+
+Every output of these stages counts, before the first occasion, during
+capture, between occasions and after a drop. Every built channel counts,
+whatever CTRL enables, because a channel that CTRL leaves off still shifts
+and filters each sample with the word it took at the last occasion start.
+With ``NCH = 2`` the two channels' events of one antenna are combined. With
+``NCH = 1`` channel 1 does not exist.
+
+In each cycle the events of all stages and channels are combined per antenna
+into one register of eight bits in the core, which the core reset clears. In
+the next cycle each antenna's pulse enters its own lane of the status
+crossing. The core holds no sticky state for the flags, because nothing from
+``pclk`` could clear it. While the core reset is asserted the four valid
+flags are held clear, so the zeros of the flush set no flag, and after the
+reset the filters start from zero.
+
+The reference model gives every stage output with the frame that completes
+it (``channel_trace`` in ``model/prach_model.py``) and the full-scale
+events per antenna and stage (``overload_events``).
+
+Levels that reach full scale
+----------------------------
+
+The shifter reaches full scale only with I and Q both near full scale (for
+example I = Q = -32,768), since a sample of magnitude 32,767 gives at most
+131,068. HB2 halves its 20-bit input, so a level near DC of 103,562 or more
+at the shifter output (0.79 of its full scale) clamps it. In steady state the CIC stays within 331,776 and HB1 within
+408,220, far from 524,287, so their flags are set only by the transients
+below.
+
+Transients after a break in the schedule
+----------------------------------------
+
+The CIC dumps on each frame whose decimation count is 23 modulo 24. After a
+core reset the processed frame ``n`` (from 0) has the count ``n + 1`` modulo
+96, and an accepted occasion start gives its frame the count 0. If the start
+frame would otherwise have had a count that is not a multiple of 24, the
+first dump of the new schedule comes 25 to 47 frames after the last one. The
+first four CIC outputs after the start then take their comb differences over
+unequal intervals, so the growth of the integrators no longer cancels, and
+they can take any 20-bit value whatever the input level. HB1 outputs up to
+``i = 6`` and HB2 outputs up to ``m = 23`` of the new schedule carry them on.
+A beat that the input unit discards upsets the CIC of the antenna that loses
+it in the same way. Capture never stores these outputs (``m0 >= 24``), but
+the flags count them. With PRACH-like input at a quarter of full scale, 22 of
+3,360 antenna starts off the schedule set a flag in the model's tests (at
+HB1 or HB2), and none of 480 on it.
+
+Starts a multiple of 24 frames apart keep the schedule. Every PRACH period
+does, because 1 ms is 122,880 = 24 x 5,120 frames, so in steady operation
+only the first occasion after a core reset can set a flag this way, besides
+a discarded beat. Every output completed from frame ``r = 2,304`` of an
+occasion on (HB2 output 24) depends only on samples from ``r = 0`` on. To
+read flags that reflect the input alone, you clear OVERLOAD at least 2,400
+frames (21,600 cycles) after such a start and read it later.
+
+
 Configuration and status crossings
 ==================================
 
@@ -499,6 +601,13 @@ always samples them. They set their bits in the ``pclk`` domain, where
 software clears them by writing one. Events of one kind closer than the
 stretch merge into one, which a sticky bit allows. The live bits CFG_VALID and BUSY cross through synchronizers and
 lag the core by a few ``pclk`` cycles.
+
+The overload flags cross the same way in eight more lanes, one per antenna,
+each with its own stretch counter and synchronizer, and set their sticky
+bits on the ``pclk`` side as bits 3:0 do. Events of different antennas never
+share a lane, so none is lost when several antennas reach full scale in one
+cycle or in consecutive cycles. The interface specification gives the delay
+from an event to its bit and the outcome when a clear meets an event.
 
 
 Clocks, resets and test
@@ -557,6 +666,8 @@ APB registers                    kept                              reset values
 Sticky status bits               kept                              cleared
 Transfer in flight               completes after release           kept if taken, not resent
 ===============================  ================================  ================================
+
+The sticky status bits include OVERLOAD.
 
 After ``rst_n`` alone the input waits for a tag-0 beat without flagging, and
 ``occ_start`` requests are dropped until the configuration has been sent
@@ -633,6 +744,11 @@ The RTL is frozen at commit 556d8d1, its last change, from which the first
 full pass to GDS (runs place-6 and cts-1 and the routing and sign-off runs
 after them) was built. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
+
+Revision 1 (the overload flags) leaves the frozen RTL and scripts as they
+are, so that ``make`` still rebuilds the released database. Its RTL, model
+and testbench changes are a patch in ``eco/`` that ``make`` applies to a
+copy, and the ECO places the new logic on the released routed database.
 
 The outline that the 53% starting utilization gave for that netlist is
 fixed with it: die 319.788 x 250.830 um, 80,212 um^2 (core 315.468 x
