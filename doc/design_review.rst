@@ -11,9 +11,14 @@ carries, and the test or run that covers it. A second review of the occasion
 control, the port timing and the counter crossing found four more cases, and
 a review of the first routed clock tree found four more. They are listed
 after the first, with one case that was found by reasoning and then tested.
+A review of the overload-flag ECO (revision 1) found five more, listed last
+with one case that the model's tests showed.
 
 Names in code type are runs of the testbench. ``nch2`` is the workload run
-against a build with ``NCH = 2``.
+against a build with ``NCH = 2``. ``overload`` is the directed run of
+revision 1's overload case (``tests/cases/overload_table.hex`` and
+``overload_expected.hex`` of the patched copy), which reads and clears
+OVERLOAD at four checkpoints. Entries marked planned have not been run yet.
 
 
 First review
@@ -286,3 +291,93 @@ its routed figures and from the stage delays of the plan's rebuilt tree.
      - Sign-off setup and hold (signoff-2, signoff-3, signoff-4, signoff-5,
        signoff-6: both met),
        hold buffers by class (cts-2, cts-3)
+
+
+Overload-flag ECO review
+========================
+
+The plan's change after release (eight sticky per-antenna overload flags and
+a revision field, made as a functional ECO on the released routed database)
+was reviewed by reading, against the requirements and the released RTL and
+scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - A sticky register in the core cannot be cleared from ``pclk``. Sent as
+       a level through a status stretch lane, it holds the lane at 1, so a
+       write of 1 to STATUS bit 18 is overridden in the same cycle and the
+       bit never clears. Sent as a rising edge, a second overload after a
+       clear is never reported. The counter handshake has no room and moves
+       only on counter reads.
+     - serious
+     - The core holds no sticky state for the flags. Each antenna's event is
+       a one-cycle pulse through its own stretch lane, and the sticky bits
+       live on the ``pclk`` side as bits 3:0 do.
+     - ``overload`` (planned): antenna 4 overloads, is cleared, reads 0 and
+       overloads again; antennas 0 and 1 overload on every frame and stay
+       set through each clear; events of two antennas in one cycle and in
+       consecutive cycles. The same run on the ECO netlist (planned).
+   * - R23
+     - New synchronizer first stages linked into chains would make their
+       output feed the next scan input as well as the second stage. The
+       scan-shift check then counts eight more traced flops than it expects
+       and fails, and sign-off's synchronizer rule is broken.
+     - serious
+     - First stages stay off the chains with their scan input on their own
+       output, and the ECO writes the chain list that the scan-shift check
+       reads.
+     - ``make scan-shift`` and sign-off's crossing check on the ECO database
+       (planned)
+   * - R24
+     - A new ``pclk`` flop linked between two ``clk`` flops of a chain gets
+       the ``clk`` flop's data about 170 to 240 ps before the next ``clk``
+       flop's edge in shift, and the next flop captures it on the same edge.
+       Hold between the clocks is a false path, so sign-off never sees the
+       link.
+     - serious
+     - New ``clk`` flops join chains 0 to 14 and new ``pclk`` flops chain 15,
+       each between neighbours of its own clock.
+     - ``make scan-shift`` on the ECO database and a list of each new link's
+       two clocks in the ECO's run record (planned)
+   * - R25
+     - Most leaves in the decimator region hang under per-antenna clock gates
+       that open once in 864 cycles. A new event flop on such a leaf misses
+       the event, and equivalence with the resynthesized RTL fails.
+     - serious
+     - Each new flop hangs on the nearest leaf whose path to the root passes
+       no clock gate.
+     - Sign-off's equivalence check on the ECO netlist against the patched
+       copy's synthesis, and ``overload`` on the ECO netlist (planned)
+   * - R26
+     - The released database has +4.6 ps of hold at FF on a path that the
+       ECO does not touch. A target of +10 ps for the whole ECO database
+       would turn the ECO into a block-wide hold repair of about 2,000
+       buffers.
+     - minor
+     - The ECO holds new and changed paths at +10 ps and leaves no path
+       below the released figure. The block's own hold margin is raised
+       before the release that the ECO starts from, judged on sign-off's
+       extraction.
+     - Sign-off hold at FF on the released database and on the ECO's
+       database, with hold buffers counted (planned)
+   * - R27
+     - The flags count every output, so the first CIC outputs after an
+       occasion start off the CIC's schedule, which can take any 20-bit
+       value, count too. With PRACH-like input at a quarter of full scale
+       the model sets a flag at HB1 or HB2 in 22 of 3,360 antenna starts off
+       the schedule. A discarded beat does the same to its antenna.
+     - minor
+     - None in the RTL. The specification states which starts break the
+       schedule (only the first occasion after a core reset in steady
+       operation) and that OVERLOAD cleared 2,400 frames after such a start
+       reflects the input alone.
+     - The model's transient and overload tests (run); ``overload``
+       (planned), whose CIC and HB1 flags come only from such a start

@@ -526,9 +526,9 @@ crossing. The core holds no sticky state for the flags, because nothing from
 flags are held clear, so the zeros of the flush set no flag, and after the
 reset the filters start from zero.
 
-The reference model gives every stage output with the frame that completes
-it (``channel_trace`` in ``model/prach_model.py``) and the full-scale
-events per antenna and stage (``overload_events``).
+The reference model of revision 1 gives every stage output with the frame
+that completes it (``channel_trace`` in ``model/prach_model.py``) and the
+full-scale events per antenna and stage (``overload_events``).
 
 Levels that reach full scale
 ----------------------------
