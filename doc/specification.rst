@@ -514,7 +514,8 @@ stage's valid flag is set, with the antenna number that travels beside it:
 Every output of these stages counts, before the first occasion, during
 capture, between occasions and after a drop. Every built channel counts,
 whatever CTRL enables, because a channel that CTRL leaves off still shifts
-and filters each sample with the word it took at the last occasion start.
+and filters each sample with the word it took at the last occasion start
+(phase 0 before the first).
 With ``NCH = 2`` the two channels' events of one antenna are combined. With
 ``NCH = 1`` channel 1 does not exist.
 
