@@ -337,13 +337,19 @@ counter, buffer or stream.
        event register in the core, so the sticky bit may or may not be set.
        The order is free.
    * - Event while ``presetn`` is low
-     - The bit is cleared during the APB reset and may be set just after it
-       ends, if the event is still being seen.
+     - The bit is cleared during the APB reset. If the event is still being
+       seen when the reset ends, the bit is set one ``pclk`` cycle later.
    * - OVERLOAD in the first read after ``presetn`` rises
-     - The access waits for the slave's synchronized reset to end, as every
-       access does. A bit then reads 0 unless its antenna's event was still
-       being seen when the reset ended, or a new one has come since. An
-       antenna that overloads on every frame reads 1.
+     - No access completes before the ``pclk`` edge after the one at which
+       ``pready`` rises, and a read started earlier waits for that edge, as
+       every access does. The sticky bits take their reset value for the
+       last time at the edge at which ``pready`` rises, so a read that
+       completes at the next edge returns 0 in every sticky bit, OVERLOAD
+       and bits 3:0 alike. An event that is still being seen when the reset
+       ends sets its bit at that same edge, one ``pclk`` cycle after the
+       reset, and the next read shows it. An antenna that overloads on every
+       frame therefore reads 0 in a first read that waited for the reset and
+       1 in the read after it.
    * - OVERLOAD in the first read after ``rst_n`` rises
      - The bits read as they stood before the core reset, which does not
        touch them. The stages produce no output while the core is in reset,
