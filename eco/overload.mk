@@ -27,3 +27,76 @@ overload-synth: overload-tree
 		VERILOG_FILES="$(sort $(wildcard $(PRACH_ROOT)/$(OVERLOAD_TREE)/rtl/*.v))" synth
 	cp $(OVERLOAD_ORFS)/results/asap7/prach/nch1/1_2_yosys.v $(PRACH_ROOT)/$(OVERLOAD_DIR)/1_synth.v
 	@grep -E "cells$$|Chip area" $(OVERLOAD_ORFS)/reports/asap7/prach/nch1/synth_stat.txt
+
+# Netlist of the added function
+# The new flops are those that the start database lacks. The cones of the
+# new flops and of every endpoint whose function changed are copied from
+# the patched synthesis, down to registers and ports of the start database.
+OVERLOAD_START ?= $(PRACH_BUILD)/6_eco2
+OVERLOAD_ADDED := $(PRACH_ROOT)/$(OVERLOAD_DIR)/added.v
+OVERLOAD_PLATFORM = $(FLOW_HOME)/platforms/asap7
+OVERLOAD_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach family,AO INVBUF OA SIMPLE,$(wildcard $(OVERLOAD_PLATFORM)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib.gz)))
+OVERLOAD_LEFS = $(foreach vt,L SL R,$(OVERLOAD_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(OVERLOAD_PLATFORM)/lef/fakeram7_2048x39.lef
+
+.PHONY: overload-added overload-eco overload-gds overload-hold
+
+overload-added:
+	@test -f $(PRACH_ROOT)/$(OVERLOAD_DIR)/1_synth.v || { echo "overload-added: run make overload-synth first"; exit 1; }
+	cd $(PRACH_ROOT) && $(PYTHON) eco/extract_added.py --new $(OVERLOAD_DIR)/1_synth.v \
+		--released $(PRACH_BUILD)/1_synth.v --start $(OVERLOAD_START).v \
+		$(addprefix --lef ,$(OVERLOAD_LEFS)) $(addprefix --liberty ,$(OVERLOAD_LIBS)) --out $(OVERLOAD_ADDED)
+
+# ECO stages on the start database
+# The first stage adds the function, its clocks and scan links, and routes
+# what changed. Its result is extracted, and the second stage repairs hold
+# on the new and changed paths and routes again. A detailed route of the
+# whole block needs about 22 GB, so each routing stage waits for that much
+# free memory.
+OVERLOAD_THREADS ?= 6
+OVERLOAD_MEMORY_GB ?= 22
+OVERLOAD_SPEF_DIR ?= $(PRACH_ROOT)/build/overload_spef
+OVERLOAD_FINAL_SPEF_DIR ?= $(PRACH_ROOT)/build/overload_final_spef
+OVERLOAD_STAGE = cd $(PRACH_ROOT) && FLOW_THREADS=$(OVERLOAD_THREADS) OVERLOAD_ADDED=$(OVERLOAD_ADDED) flow/stage.sh
+wait_memory = until [ $$(free -g | awk '/^Mem:/ {print $$7}') -ge $(OVERLOAD_MEMORY_GB) ]; do \
+	echo "waiting for $(OVERLOAD_MEMORY_GB) GB of free memory"; sleep 120; done
+
+overload-eco: overload-added
+	$(wait_memory)
+	$(OVERLOAD_STAGE) 6_overload_route flow/scripts/eco_overload.tcl $(OVERLOAD_START).odb \
+		$(PRACH_BUILD)/6_overload_route.odb flow/scripts/fill.tcl flow/scripts/names.tcl $(OVERLOAD_ADDED)
+	$(call extract_spef,$(PRACH_BUILD)/6_overload_route.odb,$(OVERLOAD_SPEF_DIR))
+	$(wait_memory)
+	cd $(PRACH_ROOT) && FLOW_THREADS=$(OVERLOAD_THREADS) ECO_EDITS=flow/scripts/eco_overload_hold.tcl \
+		ECO_SPEF_DIR=$(OVERLOAD_SPEF_DIR) OVERLOAD_ADDED=$(OVERLOAD_ADDED) \
+		flow/stage.sh 6_overload flow/scripts/eco.tcl $(PRACH_BUILD)/6_overload_route.odb $(PRACH_BUILD)/6_overload.odb \
+		flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/eco_overload_hold.tcl flow/scripts/overload_paths.tcl $(OVERLOAD_ADDED)
+	$(MAKE) --no-print-directory overload-gds overload-hold
+
+overload-gds:
+	cd $(PRACH_ROOT) && klayout -zz -r flow/scripts/gds.py \
+		-rd def_file=$(PRACH_BUILD)/6_overload.def -rd gds_file=$(PRACH_BUILD)/6_overload.gds \
+		> $(PRACH_BUILD)/logs/6_overload_gds.log 2>&1 || (tail -20 $(PRACH_BUILD)/logs/6_overload_gds.log; exit 1)
+	@grep '^gds:' $(PRACH_BUILD)/logs/6_overload_gds.log
+
+# Hold at the fast corner alone, on each database's own extraction
+# New and changed paths must keep the margin, and no path may fall below
+# the start database's worst hold, in either mode.
+OVERLOAD_START_SPEF_DIR ?= $(PRACH_ROOT)/build/overload_start_spef
+OVERLOAD_HOLD = openroad -exit -no_init -threads $(OVERLOAD_THREADS) scripts/overload_hold.tcl
+overload-hold:
+	$(call extract_spef,$(PRACH_BUILD)/6_overload.odb,$(OVERLOAD_FINAL_SPEF_DIR))
+	$(call extract_spef,$(OVERLOAD_START).odb,$(OVERLOAD_START_SPEF_DIR))
+	status=0; \
+	for mode in func shift; do \
+		floor=$$($(OVERLOAD_HOLD_START) HOLD_MODE=$$mode $(OVERLOAD_HOLD) 2>&1 | tee $(PRACH_BUILD)/logs/overload_hold_start_$$mode.log \
+			| awk '/block-wide hold/ {print $$(NF-1)}'); \
+		[ -n "$$floor" ] || { echo "overload-hold: no start figure in $$mode mode"; exit 1; }; \
+		echo "overload-hold: start database $$floor ps in $$mode mode"; \
+		$(OVERLOAD_HOLD_FINAL) HOLD_MODE=$$mode HOLD_FLOOR=$$floor $(OVERLOAD_HOLD) \
+			> $(PRACH_BUILD)/logs/overload_hold_$$mode.log 2>&1 || status=1; \
+		grep '^overload_hold:' $(PRACH_BUILD)/logs/overload_hold_$$mode.log; \
+	done; \
+	exit $$status
+OVERLOAD_HOLD_START = cd $(PRACH_ROOT) && HOLD_ODB=$(OVERLOAD_START).odb HOLD_SPEF=$(OVERLOAD_START_SPEF_DIR)/prach.spef
+OVERLOAD_HOLD_FINAL = cd $(PRACH_ROOT) && HOLD_ODB=$(PRACH_BUILD)/6_overload.odb HOLD_SPEF=$(OVERLOAD_FINAL_SPEF_DIR)/prach.spef \
+	OVERLOAD_ADDED=$(OVERLOAD_ADDED)
