@@ -96,6 +96,32 @@ once for each run below, with ``make bench``.
      - Register reset values, read-only and unmapped addresses, refused
        frequency words and offsets, transfer status bits.
      - 3,390
+   * - ``overload``
+     - The model's overload case: 8,900 frames with an occasion start on
+       frame 1,030. OVERLOAD is polled throughout, compared with the model
+       at frames 3,450, 5,800, 6,300 and 8,800 and cleared after each. Each
+       antenna's first read of 1 is held to its first full-scale output and
+       the stage's delay, bits that the model keeps clear stay 0, and
+       antennas at full scale at least every third frame read 1 right after
+       a clear.
+     - 80,359
+   * - ``overload_crossing``
+     - Single shifter events at known ``clk`` edges with no channel
+       enabled: eight antennas in consecutive cycles, an event, a clear and
+       a second event on one antenna, clears during merged events, a clear
+       at each ``pclk`` edge from two before to two after the first read of
+       1, events of the other antennas at every edge at which antenna 0's
+       HB2 output can fall, and each reset alone in mid-traffic with a read
+       in the first ``pclk`` cycle after it.
+     - 43,877
+   * - ``overload_reset``
+     - Every antenna at a level whose transient after an occasion start
+       off the CIC schedule puts CIC outputs near full scale into the HB1
+       even lines, a core reset 100 frames after the start, then a square
+       wave of 192 frames that keeps every stage below full scale from a
+       clean start. OVERLOAD must stay 0 after the reset. An HB1 even line
+       that the reset leaves unflushed drives HB2 to full scale there.
+     - 39,120
 
 Measured on the RTL of 556d8d1
 (``signoff --only lock,design,bench,coverage,mutants``): every run passes, the
@@ -122,6 +148,24 @@ on the load.
 ``tb/prach_nch2.sh`` builds the same bench against a copy of the top with
 ``NCH = 2`` and runs the workload (``make nch2``). Both channels come out
 bit-exact with a drain of 105,795 cycles, which covers finding R3.
+
+Revision 1 adds the runs ``overload``, ``overload_crossing`` and
+``overload_reset``, and the other runs also compare the OVERLOAD of their
+occasions with the case files and read REVISION 1 in INFO. The bench reads its
+case files from the ``tests/cases`` folder beside its own ``tb`` folder, so it
+also runs on the patched copy that ``make overload-tree`` writes under
+``build/``. The ``overload_crossing`` run found the interface specification
+wrong about the first read after ``presetn`` rises, which it gave as 1 for an
+antenna that overloads on every frame. The RTL returns 0 in that read, as it
+does for bits 3:0, and sets the bit one ``pclk`` cycle later, so the
+specification now states that behaviour and the run expects 0 and then 1.
+
+On the patched copy of revision 1 (``make overload-function``) the ten runs
+pass and take 54.7 s of simulation on a machine loaded to about twice its
+cores, of which the three overload runs take about 2 s. Coverage is 99.8% of
+lines and 99.4% of branches, with the same points not reached as on the
+release. With ``NCH = 2`` the workload and the three overload runs pass, and
+the drain is again 105,795 cycles.
 
 Mutants
 =======
@@ -170,6 +214,15 @@ inputs, both copies set ``out_valid`` in the same cycles and give the same
 compared because the mutation does not reach them, and the clock gates are
 modelled as open. With ``FORMAL_OPTIONS=--bad`` the edited copy carries a real
 corruption of the antenna instead, and the check fails at cycle 13.
+
+On the patched copy of revision 1 the bench catches 29 of 30 and 19 of 20
+in control logic. The survivors are the counter reload and the back-end reset
+above. The HB1 delay line that the reset does not flush survived the first
+run on revision 1 too, although the flags see every HB1 output from the reset
+on, because no run reset the core while the lines held large values.
+``overload_reset`` was added for it and catches it, since in the model the old
+content drives HB2 of that antenna to full scale on frame 1,054 after the
+reset.
 
 Own checks
 ==========
