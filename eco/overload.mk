@@ -28,6 +28,16 @@ overload-synth: overload-tree
 	cp $(OVERLOAD_ORFS)/results/asap7/prach/nch1/1_2_yosys.v $(PRACH_ROOT)/$(OVERLOAD_DIR)/1_synth.v
 	@grep -E "cells$$|Chip area" $(OVERLOAD_ORFS)/reports/asap7/prach/nch1/synth_stat.txt
 
+# Judge the function of the patched copy
+# Bench, coverage and mutants take about 20 minutes on four threads.
+OVERLOAD_FUNCTION_JOBS ?= 4
+
+.PHONY: overload-function
+
+overload-function: overload-tree
+	cd $(PRACH_ROOT) && $(SIGNOFF) run signoff/prach_overload.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff-overload-function -j $(OVERLOAD_FUNCTION_JOBS)
+
 # Netlist of the added function
 # The new flops are those that the start database lacks. The cones of the
 # new flops and of every endpoint whose function changed are copied from
