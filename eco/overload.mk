@@ -93,9 +93,11 @@ overload-gds:
 # the start database's worst hold, in either mode.
 OVERLOAD_START_SPEF_DIR ?= $(PRACH_ROOT)/build/overload_start_spef
 OVERLOAD_HOLD = openroad -exit -no_init -threads $(OVERLOAD_THREADS) scripts/overload_hold.tcl
-overload-hold:
-	$(call extract_spef,$(PRACH_BUILD)/6_overload.odb,$(OVERLOAD_FINAL_SPEF_DIR))
+$(OVERLOAD_START_SPEF_DIR)/prach.spef: $(OVERLOAD_START).odb
 	$(call extract_spef,$(OVERLOAD_START).odb,$(OVERLOAD_START_SPEF_DIR))
+
+overload-hold: $(OVERLOAD_START_SPEF_DIR)/prach.spef
+	$(call extract_spef,$(PRACH_BUILD)/6_overload.odb,$(OVERLOAD_FINAL_SPEF_DIR))
 	status=0; \
 	for mode in func shift; do \
 		floor=$$($(OVERLOAD_HOLD_START) HOLD_MODE=$$mode $(OVERLOAD_HOLD) 2>&1 | tee $(PRACH_BUILD)/logs/overload_hold_start_$$mode.log \
@@ -110,3 +112,25 @@ overload-hold:
 OVERLOAD_HOLD_START = cd $(PRACH_ROOT) && HOLD_ODB=$(OVERLOAD_START).odb HOLD_SPEF=$(OVERLOAD_START_SPEF_DIR)/prach.spef
 OVERLOAD_HOLD_FINAL = cd $(PRACH_ROOT) && HOLD_ODB=$(PRACH_BUILD)/6_overload.odb HOLD_SPEF=$(OVERLOAD_FINAL_SPEF_DIR)/prach.spef \
 	OVERLOAD_ADDED=$(OVERLOAD_ADDED)
+
+# Own checks on the ECO database
+# Every check runs even when one before it fails.
+.PHONY: overload-checks overload-signoff
+overload-checks:
+	status=0; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PRACH_BUILD)/6_overload.v \
+		SCAN_CHAINS=$(PRACH_BUILD)/chains_overload.txt || status=1; \
+	for corner in SS TT FF; do \
+		$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(PRACH_BUILD)/6_overload.odb \
+			CLOCK_SPEF=$(OVERLOAD_FINAL_SPEF_DIR)/prach.spef CLOCK_CORNER=$$corner || status=1; \
+	done; \
+	$(MAKE) --no-print-directory slice-check FINAL=6_overload || status=1; \
+	$(MAKE) --no-print-directory vt-mix FINAL=6_overload || status=1; \
+	$(MAKE) --no-print-directory utilization FINAL=6_overload || status=1; \
+	(cd $(PRACH_ROOT) && CHECK_DB=$(PRACH_BUILD)/6_overload.odb $(CHECK_FLOORPLAN)) || status=1; \
+	exit $$status
+
+# Sign-off of the ECO database
+OVERLOAD_SIGNOFF_JOBS ?= 6
+overload-signoff:
+	$(SIGNOFF) run signoff/prach_overload.toml -j $(OVERLOAD_SIGNOFF_JOBS) --out build/signoff-overload
