@@ -58,13 +58,16 @@ overload-added:
 
 # ECO stages on the start database
 # The first stage adds the function, its clocks and scan links, and routes
-# what changed. Its result is extracted, and the second stage repairs hold
-# on the new and changed paths and routes again. A detailed route of the
-# whole block needs about 22 GB, so each routing stage waits for that much
-# free memory.
+# what changed. Its result is extracted and its hold at the fast corner is
+# measured. Where a new or changed path is under the margin, or any path
+# under the start database's worst hold, a repair stage puts hold buffers
+# on those paths alone and routes again. A detailed route of the whole
+# block needs about 22 GB, so each routing stage waits for that much free
+# memory.
 OVERLOAD_THREADS ?= 6
 OVERLOAD_MEMORY_GB ?= 22
 OVERLOAD_SPEF_DIR ?= $(PRACH_ROOT)/build/overload_spef
+OVERLOAD_REPAIR_SPEF_DIR ?= $(PRACH_ROOT)/build/overload_repair_spef
 OVERLOAD_FINAL_SPEF_DIR ?= $(PRACH_ROOT)/build/overload_final_spef
 OVERLOAD_STAGE = cd $(PRACH_ROOT) && FLOW_THREADS=$(OVERLOAD_THREADS) OVERLOAD_ADDED=$(OVERLOAD_ADDED) flow/stage.sh
 wait_memory = until [ $$(free -g | awk '/^Mem:/ {print $$7}') -ge $(OVERLOAD_MEMORY_GB) ]; do \
@@ -75,12 +78,24 @@ overload-eco: overload-added
 	$(OVERLOAD_STAGE) 6_overload_route flow/scripts/eco_overload.tcl $(OVERLOAD_START).odb \
 		$(PRACH_BUILD)/6_overload_route.odb flow/scripts/fill.tcl flow/scripts/names.tcl $(OVERLOAD_ADDED)
 	$(call extract_spef,$(PRACH_BUILD)/6_overload_route.odb,$(OVERLOAD_SPEF_DIR))
-	$(wait_memory)
-	cd $(PRACH_ROOT) && FLOW_THREADS=$(OVERLOAD_THREADS) ECO_EDITS=flow/scripts/eco_overload_hold.tcl \
-		ECO_SPEF_DIR=$(OVERLOAD_SPEF_DIR) OVERLOAD_ADDED=$(OVERLOAD_ADDED) \
-		flow/stage.sh 6_overload flow/scripts/eco.tcl $(PRACH_BUILD)/6_overload_route.odb $(PRACH_BUILD)/6_overload.odb \
-		flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/eco_overload_hold.tcl flow/scripts/overload_paths.tcl $(OVERLOAD_ADDED)
-	$(MAKE) --no-print-directory overload-gds overload-hold
+	base=6_overload_route; spef=$(OVERLOAD_SPEF_DIR); \
+	if ! $(MAKE) --no-print-directory overload-hold OVERLOAD_HOLD_STAGE=6_overload_route \
+			OVERLOAD_HOLD_SPEF_DIR=$(OVERLOAD_SPEF_DIR); then \
+		floor=$$(awk '/block-wide hold/ {print $$(NF-1)}' $(PRACH_BUILD)/logs/overload_hold_start_func.log); \
+		$(wait_memory); \
+		(cd $(PRACH_ROOT) && FLOW_THREADS=$(OVERLOAD_THREADS) ECO_EDITS=flow/scripts/eco_overload_hold.tcl \
+			ECO_SPEF_DIR=$(OVERLOAD_SPEF_DIR) OVERLOAD_ADDED=$(OVERLOAD_ADDED) HOLD_FLOOR=$$floor \
+			flow/stage.sh 6_overload_repair flow/scripts/eco.tcl $(PRACH_BUILD)/6_overload_route.odb \
+			$(PRACH_BUILD)/6_overload_repair.odb flow/scripts/fill.tcl flow/scripts/names.tcl \
+			flow/scripts/eco_overload_hold.tcl flow/scripts/overload_paths.tcl $(OVERLOAD_ADDED)) || exit 1; \
+		$(call extract_spef,$(PRACH_BUILD)/6_overload_repair.odb,$(OVERLOAD_REPAIR_SPEF_DIR)); \
+		base=6_overload_repair; spef=$(OVERLOAD_REPAIR_SPEF_DIR); \
+	fi; \
+	for suffix in odb v def; do cp $(PRACH_BUILD)/$$base.$$suffix $(PRACH_BUILD)/6_overload.$$suffix; done; \
+	mkdir -p $(OVERLOAD_FINAL_SPEF_DIR) && cp $$spef/prach.spef $(OVERLOAD_FINAL_SPEF_DIR)/prach.spef; \
+	echo "overload-eco: 6_overload is $$base"
+	$(MAKE) --no-print-directory overload-gds
+	$(MAKE) --no-print-directory overload-hold
 
 overload-gds:
 	cd $(PRACH_ROOT) && klayout -zz -r flow/scripts/gds.py \
@@ -92,12 +107,17 @@ overload-gds:
 # New and changed paths must keep the margin, and no path may fall below
 # the start database's worst hold, in either mode.
 OVERLOAD_START_SPEF_DIR ?= $(PRACH_ROOT)/build/overload_start_spef
+OVERLOAD_HOLD_STAGE ?= 6_overload
+OVERLOAD_HOLD_SPEF_DIR ?= $(OVERLOAD_FINAL_SPEF_DIR)
 OVERLOAD_HOLD = openroad -exit -no_init -threads $(OVERLOAD_THREADS) scripts/overload_hold.tcl
+OVERLOAD_HOLD_START = cd $(PRACH_ROOT) && HOLD_ODB=$(OVERLOAD_START).odb HOLD_SPEF=$(OVERLOAD_START_SPEF_DIR)/prach.spef
+OVERLOAD_HOLD_FINAL = cd $(PRACH_ROOT) && HOLD_ODB=$(PRACH_BUILD)/$(OVERLOAD_HOLD_STAGE).odb \
+	HOLD_SPEF=$(OVERLOAD_HOLD_SPEF_DIR)/prach.spef OVERLOAD_ADDED=$(OVERLOAD_ADDED)
+
 $(OVERLOAD_START_SPEF_DIR)/prach.spef: $(OVERLOAD_START).odb
 	$(call extract_spef,$(OVERLOAD_START).odb,$(OVERLOAD_START_SPEF_DIR))
 
 overload-hold: $(OVERLOAD_START_SPEF_DIR)/prach.spef
-	$(call extract_spef,$(PRACH_BUILD)/6_overload.odb,$(OVERLOAD_FINAL_SPEF_DIR))
 	status=0; \
 	for mode in func shift; do \
 		floor=$$($(OVERLOAD_HOLD_START) HOLD_MODE=$$mode $(OVERLOAD_HOLD) 2>&1 | tee $(PRACH_BUILD)/logs/overload_hold_start_$$mode.log \
@@ -105,13 +125,10 @@ overload-hold: $(OVERLOAD_START_SPEF_DIR)/prach.spef
 		[ -n "$$floor" ] || { echo "overload-hold: no start figure in $$mode mode"; exit 1; }; \
 		echo "overload-hold: start database $$floor ps in $$mode mode"; \
 		$(OVERLOAD_HOLD_FINAL) HOLD_MODE=$$mode HOLD_FLOOR=$$floor $(OVERLOAD_HOLD) \
-			> $(PRACH_BUILD)/logs/overload_hold_$$mode.log 2>&1 || status=1; \
-		grep '^overload_hold:' $(PRACH_BUILD)/logs/overload_hold_$$mode.log; \
+			> $(PRACH_BUILD)/logs/overload_hold_$(OVERLOAD_HOLD_STAGE)_$$mode.log 2>&1 || status=1; \
+		grep '^overload_hold:' $(PRACH_BUILD)/logs/overload_hold_$(OVERLOAD_HOLD_STAGE)_$$mode.log; \
 	done; \
 	exit $$status
-OVERLOAD_HOLD_START = cd $(PRACH_ROOT) && HOLD_ODB=$(OVERLOAD_START).odb HOLD_SPEF=$(OVERLOAD_START_SPEF_DIR)/prach.spef
-OVERLOAD_HOLD_FINAL = cd $(PRACH_ROOT) && HOLD_ODB=$(PRACH_BUILD)/6_overload.odb HOLD_SPEF=$(OVERLOAD_FINAL_SPEF_DIR)/prach.spef \
-	OVERLOAD_ADDED=$(OVERLOAD_ADDED)
 
 # Own checks on the ECO database
 # Every check runs even when one before it fails.

@@ -38,11 +38,11 @@ puts "overload_hold: $::env(HOLD_ODB) in $mode mode at FF"
 
 # Time the whole block
 set block_hold [sta::worst_slack -min]
-puts [format "overload_hold: block-wide hold %.1f ps" $block_hold]
+puts [format "overload_hold: block-wide hold %.2f ps" $block_hold]
 report_checks -path_delay min -group_path_count 3 -format end
 set status 0
 if {$floor ne "" && $block_hold < $floor - 0.05} {
-    puts [format "overload_hold: block-wide hold %.1f ps is below the start database's %.1f ps" $block_hold $floor]
+    puts [format "overload_hold: block-wide hold %.2f ps is below the start database's %.2f ps" $block_hold $floor]
     set status 1
 }
 

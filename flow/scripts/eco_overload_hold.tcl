@@ -2,7 +2,8 @@
 #
 # Sourced by eco.tcl as its edits (ECO_EDITS), after it has read the
 # parasitics extracted from the overload stage's routed database. Only the
-# new and changed paths are repaired: the paths that end at a new flop, or
+# new and changed paths, and paths under the start's worst hold, are
+# repaired: the paths that end at a new flop, or
 # start at a new flop or pass a new gate. A block-wide repair with this
 # margin would put hold buffers on paths that the change never touched.
 # Each failing endpoint gets a delay buffer in front of its pin when its
@@ -23,6 +24,31 @@ set endpoints [overload_endpoints $overload_cells]
 puts [format "Overload hold: %d endpoints on new and changed paths, worst hold %.1f ps" \
     [llength $endpoints] [worst_hold $endpoints]]
 
+# Hold the start database's worst hold everywhere
+# The new flops load the leaves that they hang on and move their
+# neighbours' clocks by a fraction of a picosecond, so an untouched path
+# can fall below the start's worst. HOLD_FLOOR gives that figure, and each
+# register input under it (with half a picosecond to spare) joins the
+# repair with the floor as its margin.
+array set endpoint_margin {}
+foreach pin $endpoints {
+    set endpoint_margin([get_full_name $pin]) $overload_hold_margin
+}
+if {[info exists ::env(HOLD_FLOOR)] && $::env(HOLD_FLOOR) ne ""} {
+    set floor_margin [expr {$::env(HOLD_FLOOR) + 0.5}]
+    set below 0
+    foreach pin [all_registers -data_pins] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < $floor_margin
+                && ![info exists endpoint_margin([get_full_name $pin])]} {
+            lappend endpoints $pin
+            set endpoint_margin([get_full_name $pin]) $floor_margin
+            incr below
+        }
+    }
+    puts [format "Overload hold: %d other register inputs under the floor of %.2f ps" $below $::env(HOLD_FLOOR)]
+}
+
 # Put delay buffers in front of the failing endpoints
 set hold_index 0
 foreach inst [$block getInsts] {
@@ -38,7 +64,7 @@ for {set round 1} {$round <= 6} {incr round} {
             continue
         }
         set hold [get_property $pin slack_min]
-        if {![string is double -strict $hold] || $hold >= $overload_hold_margin} {
+        if {![string is double -strict $hold] || $hold >= $endpoint_margin([get_full_name $pin])} {
             continue
         }
         set setup [get_property $pin slack_max]
