@@ -319,3 +319,11 @@ of the first and second rounds on signoff-6's 6_final, run at different
 times with different memory layouts, each on 12 threads as ``make`` runs
 them, wrote DEFs, netlists and extractions that are equal by hash with
 their dates removed (run eco-9). The third round was run once there.
+Release 1.2's clean build at commit 218efe4, on a newly booted machine
+(run signoff-7), repeated placement, the tree, repair and global routing
+of signoff-6 to the figure, wrote a 6_final whose extraction equals
+signoff-6's by hash, and then wrote every round's extraction, DEF and
+netlist equal to eco-9's by hash, the third round's equal to the copy
+that ran it. Each round has so given the same DEF from the same input
+database in at least two runs: the first and second rounds in three, the
+third in two.

@@ -33,3 +33,4 @@ cts-5,5_grt.odb,5_grt,-56.1,-1675.1,7.3,0,,,trial F's tree in the flow at 88ef61
 signoff-6,6_eco2.odb,signoff,8.9,0,4.6,0,0,15349.1,make signoff SIGNOFF_ARGS=--record on a clean clone of 88ef618 in an empty folder with the tree of cts-5; 6_final -25.3 ps before the ECO rounds and clock 282.0 to 327.9 ps skew 45.8 at SS; ECO rounds 125 and 157 hold buffers; SIGNOFF PASS 29 pass in 51 min on 15 cores; clock-report passes at SS (282.0 to 331.1 ps skew 49.1) TT and FF; 90019 cells
 eco-8,6_eco.odb,6_eco,23.8,0,-6.8,,0,,first round at 35c1c5e twice side by side on signoff-6 6_final at 12 threads: equal DEFs at every checkpoint but flop moves 116/7 against signoff-6 114/9 (five runs: 114/9 116/7 116/7 117/6 114/9; handles sorted by address); report after the flop swaps -808.4 ps is a stale worst slack at integrator1_i[29]/SI (+289.7 ps); second repair changed the same 112 instances with and without it; hold at FF on u_input.in_q[11] +11.8 ps in the second round view and +4.6 ps routed (hold12096 shortened the driver net from 6.68 to 3.53 fF)
 eco-9,6_eco3.odb,6_eco3,9.0,0,10.7,0,0,,three ECO rounds at c36246d by hand from signoff-6 6_final in two copies (different memory layouts): 6_eco and 6_eco2 DEF netlist and extractions equal by hash; third round run once (292 hold buffers to 12 ps); sign-off slack/electrical on 6_eco3 setup SS +9.0 hold FF +10.7 in both modes; 90311 cells; hold buffers 2389 (scan 1541 macro 32 functional 816)
+signoff-7,6_eco3.odb,signoff,9.0,0,10.7,0,0,15378.9,make signoff SIGNOFF_ARGS=--record on a clean clone of 218efe4 in an empty folder on a new machine in 2 h 48 min; 6_final extraction equal to signoff-6 by hash and every ECO round file equal to eco-9 by hash; ECO rounds 125 157 and 292 hold buffers; hold buffers 2389 (scan 1541 macro 32 functional 816); SIGNOFF PASS 28 pass (lock not applicable: no shared lock beside the clone); setup SS +9.0 hold FF +10.7 both modes; 90311 cells; 72.07 mW; own checks all pass; release run on the same database in the record
