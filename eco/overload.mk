@@ -42,7 +42,7 @@ overload-function: overload-tree
 # The new flops are those that the start database lacks. The cones of the
 # new flops and of every endpoint whose function changed are copied from
 # the patched synthesis, down to registers and ports of the start database.
-OVERLOAD_START ?= $(PRACH_BUILD)/6_eco2
+OVERLOAD_START ?= $(PRACH_BUILD)/6_eco3
 OVERLOAD_ADDED := $(PRACH_ROOT)/$(OVERLOAD_DIR)/added.v
 OVERLOAD_PLATFORM = $(FLOW_HOME)/platforms/asap7
 OVERLOAD_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach family,AO INVBUF OA SIMPLE,$(wildcard $(OVERLOAD_PLATFORM)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib.gz)))
@@ -88,7 +88,8 @@ overload-eco: overload-added
 			flow/stage.sh 6_overload_repair flow/scripts/eco.tcl $(PRACH_BUILD)/6_overload_route.odb \
 			$(PRACH_BUILD)/6_overload_repair.odb flow/scripts/fill.tcl flow/scripts/names.tcl \
 			flow/scripts/eco_overload_hold.tcl flow/scripts/overload_paths.tcl $(OVERLOAD_ADDED)) || exit 1; \
-		$(call extract_spef,$(PRACH_BUILD)/6_overload_repair.odb,$(OVERLOAD_REPAIR_SPEF_DIR)); \
+		$(MAKE) --no-print-directory overload-extract EXTRACT_ODB=$(PRACH_BUILD)/6_overload_repair.odb \
+			EXTRACT_DIR=$(OVERLOAD_REPAIR_SPEF_DIR) || exit 1; \
 		base=6_overload_repair; spef=$(OVERLOAD_REPAIR_SPEF_DIR); \
 	fi; \
 	for suffix in odb v def; do cp $(PRACH_BUILD)/$$base.$$suffix $(PRACH_BUILD)/6_overload.$$suffix; done; \
@@ -96,6 +97,13 @@ overload-eco: overload-added
 	echo "overload-eco: 6_overload is $$base"
 	$(MAKE) --no-print-directory overload-gds
 	$(MAKE) --no-print-directory overload-hold
+
+# Extraction of a database, for a shell block in which the multi-line
+# extract_spef cannot stand
+.PHONY: overload-extract
+overload-extract:
+	@test -n "$(EXTRACT_ODB)" -a -n "$(EXTRACT_DIR)" || { echo "overload-extract: give EXTRACT_ODB and EXTRACT_DIR"; exit 1; }
+	$(call extract_spef,$(EXTRACT_ODB),$(EXTRACT_DIR))
 
 overload-gds:
 	cd $(PRACH_ROOT) && klayout -zz -r flow/scripts/gds.py \
@@ -147,7 +155,66 @@ overload-checks:
 	(cd $(PRACH_ROOT) && CHECK_DB=$(PRACH_BUILD)/6_overload.odb $(CHECK_FLOORPLAN)) || status=1; \
 	exit $$status
 
+# Hand-off views of the ECO database
+# Each view is written in an OpenROAD session of its own, and each timing
+# model in a session of its corner, as for the release. The SPEF is the
+# ECO database's own extraction.
+OVERLOAD_VIEWS := $(PRACH_ROOT)/build/overload_views
+overload_view = cd $(PRACH_ROOT) && VIEW=$(1) $(2) VIEWS_ODB=$(PRACH_BUILD)/6_overload.odb VIEWS_DIR=$(OVERLOAD_VIEWS) \
+	openroad -exit -no_init -threads $(VIEW_THREADS) flow/scripts/views.tcl > $(OVERLOAD_VIEWS)/$(3).log 2>&1 \
+	|| (tail -20 $(OVERLOAD_VIEWS)/$(3).log; exit 1)
+
+.PHONY: overload-views overload-xcheck overload-readback overload-all
+overload-views:
+	mkdir -p $(OVERLOAD_VIEWS)
+	$(call overload_view,lef,,lef)
+	$(call overload_view,netlist,,netlist)
+	$(call overload_view,netlist_power,,netlist_power)
+	$(call overload_view,sdc,VIEW_MODE=func,sdc_func)
+	$(call overload_view,sdc,VIEW_MODE=shift,sdc_shift)
+	$(call overload_view,spef,,spef)
+	$(call overload_view,liberty,VIEW_CORNER=slow,liberty_slow)
+	$(call overload_view,liberty,VIEW_CORNER=typical,liberty_typical)
+	$(call overload_view,liberty,VIEW_CORNER=fast,liberty_fast)
+	@grep -h '^views:' $(OVERLOAD_VIEWS)/*.log
+
+# Four-state reset simulation of the patched RTL
+# The RTL part of the patch is applied to a copy of the released RTL.
+OVERLOAD_RTL_PATCH := $(OVERLOAD_DIR)/rtl.patch
+overload-xcheck:
+	mkdir -p $(OVERLOAD_DIR)
+	awk '/^diff --git /{keep = ($$3 ~ /^a\/rtl\//)} keep' $(OVERLOAD_PATCH) > $(OVERLOAD_RTL_PATCH)
+	@grep -q '^+++ b/rtl/' $(OVERLOAD_RTL_PATCH) || { echo "overload-xcheck: no RTL change in $(OVERLOAD_PATCH)"; exit 1; }
+	$(MAKE) --no-print-directory xcheck XCHECK_PATCH=$(OVERLOAD_RTL_PATCH)
+
+# Read the ECO's views back, and each read-back against a broken copy
+overload-readback:
+	status=0; \
+	$(MAKE) --no-print-directory readback READBACK_VIEWS=$(OVERLOAD_VIEWS) READBACK_GDS=$(PRACH_BUILD)/6_overload.gds \
+		READBACK_WORK=$(PRACH_ROOT)/build/overload_readback || status=1; \
+	$(MAKE) --no-print-directory readback-faults READBACK_VIEWS=$(OVERLOAD_VIEWS) READBACK_GDS=$(PRACH_BUILD)/6_overload.gds \
+		READBACK_WORK=$(PRACH_ROOT)/build/overload_readback || status=1; \
+	exit $$status
+
 # Sign-off of the ECO database
 OVERLOAD_SIGNOFF_JOBS ?= 6
 overload-signoff:
-	$(SIGNOFF) run signoff/prach_overload.toml -j $(OVERLOAD_SIGNOFF_JOBS) --out build/signoff-overload
+	$(SIGNOFF) run signoff/prach_overload.toml -j $(OVERLOAD_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff-overload
+
+# The whole ECO after the release's build: the patched copy's synthesis,
+# the ECO stages, views, sign-off and every own check on the ECO database
+# Every check runs even when one before it fails.
+overload-all:
+	$(MAKE) overload-synth
+	$(MAKE) overload-eco
+	$(MAKE) overload-views
+	status=0; \
+	$(MAKE) overload-signoff OVERLOAD_SIGNOFF_JOBS=$(SIGNOFF_JOBS) > $(OVERLOAD_SIGNOFF_LOG) 2>&1 & \
+	signoff_pid=$$!; \
+	$(OWN_CHECK) overload-checks || status=1; \
+	$(OWN_CHECK) overload-xcheck || status=1; \
+	$(OWN_CHECK) overload-readback || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(OVERLOAD_SIGNOFF_LOG); \
+	exit $$status
+OVERLOAD_SIGNOFF_LOG ?= build/signoff-overload.log

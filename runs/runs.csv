@@ -33,3 +33,4 @@ cts-5,5_grt.odb,5_grt,-56.1,-1675.1,7.3,0,,,trial F's tree in the flow at 88ef61
 signoff-6,6_eco2.odb,signoff,8.9,0,4.6,0,0,15349.1,make signoff SIGNOFF_ARGS=--record on a clean clone of 88ef618 in an empty folder with the tree of cts-5; 6_final -25.3 ps before the ECO rounds and clock 282.0 to 327.9 ps skew 45.8 at SS; ECO rounds 125 and 157 hold buffers; SIGNOFF PASS 29 pass in 51 min on 15 cores; clock-report passes at SS (282.0 to 331.1 ps skew 49.1) TT and FF; 90019 cells
 eco-8,6_eco.odb,6_eco,23.8,0,-6.8,,0,,first round at 35c1c5e twice side by side on signoff-6 6_final at 12 threads: equal DEFs at every checkpoint but flop moves 116/7 against signoff-6 114/9 (five runs: 114/9 116/7 116/7 117/6 114/9; handles sorted by address); report after the flop swaps -808.4 ps is a stale worst slack at integrator1_i[29]/SI (+289.7 ps); second repair changed the same 112 instances with and without it; hold at FF on u_input.in_q[11] +11.8 ps in the second round view and +4.6 ps routed (hold12096 shortened the driver net from 6.68 to 3.53 fF)
 eco-9,6_eco3.odb,6_eco3,9.0,0,10.7,0,0,,three ECO rounds at c36246d by hand from signoff-6 6_final in two copies (different memory layouts): 6_eco and 6_eco2 DEF netlist and extractions equal by hash; third round run once (292 hold buffers to 12 ps); sign-off slack/electrical on 6_eco3 setup SS +9.0 hold FF +10.7 in both modes; 90311 cells; hold buffers 2389 (scan 1541 macro 32 functional 816)
+overload-1,6_overload.odb,6_overload,9.0,0,11.2,0,0,15460.2,revision 1 ECO by hand on release 1.2 6_eco3 (signoff-7 build): 664 cells hooked up with 0 start cells moved; 80 flops on 23 ungated leaves; 98 same-clock chain links; route stage block-wide hold 9.88 ps under 10.68 so repair stage added 5 buffers; hold FF 11.2 block-wide and 16.7 on 334 new and changed endpoints; prach_overload SIGNOFF PASS 29 (frozen: 669 added 10 removed 0 moved 0 resized 1215 nets rerouted); own checks pass

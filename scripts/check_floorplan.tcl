@@ -225,10 +225,19 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$block getMaxRoutingLayer]} {
-                lappend problems "[$net getName] has wire on [[$shape getTechLayer] getName]"
-                break
+        # Walk the wire with the decoder, since a dbWire has no list of
+        # shapes. Its operations 0 to 5 and 8 (path, junction, short,
+        # virtual wire, point, point with extension, rectangle) lie on the
+        # decoder's current layer; 12 ends the wire.
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set op [$decoder next]] != 12} {
+            if {$op in {0 1 2 3 4 5 8}} {
+                set layer [$decoder getLayer]
+                if {[$layer getRoutingLevel] > [$block getMaxRoutingLayer]} {
+                    lappend problems "[$net getName] has wire on [$layer getName]"
+                    break
+                }
             }
         }
     }

@@ -4,7 +4,7 @@ patience = 4
 
 # Revision 1 (overload flags), judged on the patched copy that make
 # overload-tree writes. 6_overload is the ECO's database, placed on the
-# released 6_eco2.
+# released 6_eco3.
 [files]
 synth = "build/overload/1_synth.v"
 odb = "build/prach/6_overload.odb"
@@ -14,7 +14,7 @@ gds = "build/prach/6_overload.gds"
 # The ECO removes the old read-data gates of prdata bits 4 and 16 to 23 and
 # their constant drivers, whose cones the added function replaces.
 [frozen]
-start = "build/prach/6_eco2.odb"
+start = "build/prach/6_eco3.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = ["_086983_", "_086994_", "_087048_", "_087049_", "_121988_", "_121989__9139", "_121990_", "_121991__9140", "_121992__9141", "_121993_"]
 reason = "pins, pin_order and outline: the radio unit's top places the released block's abstract, so its pins, their order on each edge and its outline stay as released; placement: the added function goes on free sites with every released cell locked, so that no released cell moves and the released routing stays valid; the excepted cells are the replaced read-data gates and ties, which the ECO removes"
