@@ -63,8 +63,10 @@ overload-added:
 # under the start database's worst hold, a repair stage puts hold buffers
 # on those paths alone and routes again. A detailed route of the whole
 # block needs about 22 GB, so each routing stage waits for that much free
-# memory.
-OVERLOAD_THREADS ?= 6
+# memory. The stages run after the release's sign-off with nothing beside
+# them, on the 12 threads of the release's ECO rounds; the router's result
+# follows its thread count, so the count is pinned.
+OVERLOAD_THREADS ?= 12
 OVERLOAD_MEMORY_GB ?= 22
 OVERLOAD_SPEF_DIR ?= $(PRACH_ROOT)/build/overload_spef
 OVERLOAD_REPAIR_SPEF_DIR ?= $(PRACH_ROOT)/build/overload_repair_spef

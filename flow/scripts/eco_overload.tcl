@@ -510,7 +510,9 @@ foreach inst $unchanged {
         }
     }
 }
-set enable_leaves [array names enable_load]
+# Leaves in name order, so that a tie in distance is settled the same way
+# in every run
+set enable_leaves [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [array names enable_load]]
 foreach flop $new_flops {
     lassign [$flop getLocation] x y
     set best ""
@@ -634,12 +636,17 @@ proc ungated_port_or_gate {net} {
 # of its links join flops of one clock. A synchronizer's first stage
 # stays off the chains with its scan input on its own output, as in the
 # stitch stage.
+# The candidates are visited in chain order, with each new flop appended
+# once linked, so that a tie in distance goes to the same flop in every
+# run; an array's own order follows the handles' memory addresses.
 set chains [trace_chains]
 set apb_chain [expr {[llength $chains] - 1}]
 array set chain_of {}
+set chain_members {}
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     foreach inst [lindex $chains $chain] {
         set chain_of($inst) $chain
+        lappend chain_members $inst
     }
     set chain_end([lindex $chains $chain end]) 1
 }
@@ -655,7 +662,7 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     lassign [$flop getLocation] x y
     set best ""
     foreach pass {leaf clock} {
-        foreach inst [array names chain_of] {
+        foreach inst $chain_members {
             set chain $chain_of($inst)
             if {($clock eq "pclk") != ($chain == $apb_chain)} {
                 continue
@@ -686,6 +693,7 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     $end connect [[$flop findITerm QN] getNet]
     [$flop findITerm SI] connect $link_net
     set chain_of($flop) $chain_of($best)
+    lappend chain_members $flop
 }
 
 # Check the chains and write their lengths
@@ -765,7 +773,7 @@ foreach net [$block getNets] {
         set changed($name) 1
     }
 }
-foreach name [array names changed] {
+foreach name [lsort [array names changed]] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
