@@ -18,7 +18,7 @@ Names in code type are runs of the testbench. ``nch2`` is the workload run
 against a build with ``NCH = 2``. ``overload`` is the directed run of
 revision 1's overload case (``tests/cases/overload_table.hex`` and
 ``overload_expected.hex`` of the patched copy), which reads and clears
-OVERLOAD at four checkpoints. Entries marked planned have not been run yet.
+OVERLOAD at four checkpoints. Revision 1's entries were run in signoff-8.
 
 
 First review
@@ -321,10 +321,11 @@ scripts.
      - The core holds no sticky state for the flags. Each antenna's event is
        a one-cycle pulse through its own stretch lane, and the sticky bits
        live on the ``pclk`` side as bits 3:0 do.
-     - ``overload`` (planned): antenna 4 overloads, is cleared, reads 0 and
+     - ``overload``: antenna 4 overloads, is cleared, reads 0 and
        overloads again; antennas 0 and 1 overload on every frame and stay
        set through each clear; events of two antennas in one cycle and in
-       consecutive cycles. The same run on the ECO netlist (planned).
+       consecutive cycles. It passes in the bench on the patched copy and
+       in gate-level simulation of the ECO netlist (signoff-8).
    * - R23
      - New synchronizer first stages linked into chains would make their
        output feed the next scan input as well as the second stage. The
@@ -334,8 +335,9 @@ scripts.
      - First stages stay off the chains with their scan input on their own
        output, and the ECO writes the chain list that the scan-shift check
        reads.
-     - ``make scan-shift`` and sign-off's crossing check on the ECO database
-       (planned)
+     - ``make scan-shift`` on the ECO database (16 chains, the 22 first
+       stages off) and sign-off's crossings check on it: both pass
+       (signoff-8)
    * - R24
      - A new ``pclk`` flop linked between two ``clk`` flops of a chain gets
        the ``clk`` flop's data about 170 to 240 ps before the next ``clk``
@@ -345,8 +347,9 @@ scripts.
      - serious
      - New ``clk`` flops join chains 0 to 14 and new ``pclk`` flops chain 15,
        each between neighbours of its own clock.
-     - ``make scan-shift`` on the ECO database and a list of each new link's
-       two clocks in the ECO's run record (planned)
+     - ``make scan-shift`` on the ECO database, and the list of each new
+       link's two clocks in the run record: 97 links, each within one
+       clock (signoff-8)
    * - R25
      - Most leaves in the decimator region hang under per-antenna clock gates
        that open once in 864 cycles. A new event flop on such a leaf misses
@@ -355,7 +358,9 @@ scripts.
      - Each new flop hangs on the nearest leaf whose path to the root passes
        no clock gate.
      - Sign-off's equivalence check on the ECO netlist against the patched
-       copy's synthesis, and ``overload`` on the ECO netlist (planned)
+       copy's synthesis (every register's next state and clock proved,
+       with ``scan_en`` = 0), and ``overload`` in gate-level simulation of
+       the ECO netlist: both pass (signoff-8)
    * - R26
      - The released database has +4.6 ps of hold at FF on a path that the
        ECO does not touch. A target of +10 ps for the whole ECO database
@@ -366,8 +371,10 @@ scripts.
        below the released figure. The block's own hold margin is raised
        before the release that the ECO starts from, judged on sign-off's
        extraction.
-     - Sign-off hold at FF on the released database and on the ECO's
-       database, with hold buffers counted (planned)
+     - Sign-off hold at FF: +10.7 ps on the released database after a
+       third ECO round of 292 hold buffers (signoff-7, repeated in
+       signoff-8), +11.4 ps on the ECO's database, +17.0 ps on its new and
+       changed paths; the ECO added 5 hold buffers (signoff-8)
    * - R27
      - The flags count every output, so the first CIC outputs after an
        occasion start off the CIC's schedule, which can take any 20-bit
@@ -379,5 +386,6 @@ scripts.
        schedule (only the first occasion after a core reset in steady
        operation) and that OVERLOAD cleared 2,400 frames after such a start
        reflects the input alone.
-     - The model's transient and overload tests (run); ``overload``
-       (planned), whose CIC and HB1 flags come only from such a start
+     - The model's transient and overload tests, and ``overload``, whose
+       CIC and HB1 flags come only from such a start, in the bench and in
+       gate-level simulation of the ECO netlist (signoff-8)

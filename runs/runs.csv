@@ -35,3 +35,4 @@ eco-8,6_eco.odb,6_eco,23.8,0,-6.8,,0,,first round at 35c1c5e twice side by side 
 eco-9,6_eco3.odb,6_eco3,9.0,0,10.7,0,0,,three ECO rounds at c36246d by hand from signoff-6 6_final in two copies (different memory layouts): 6_eco and 6_eco2 DEF netlist and extractions equal by hash; third round run once (292 hold buffers to 12 ps); sign-off slack/electrical on 6_eco3 setup SS +9.0 hold FF +10.7 in both modes; 90311 cells; hold buffers 2389 (scan 1541 macro 32 functional 816)
 signoff-7,6_eco3.odb,signoff,9.0,0,10.7,0,0,15378.9,make signoff SIGNOFF_ARGS=--record on a clean clone of 218efe4 in an empty folder on a new machine in 2 h 48 min; 6_final extraction equal to signoff-6 by hash and every ECO round file equal to eco-9 by hash; ECO rounds 125 157 and 292 hold buffers; hold buffers 2389 (scan 1541 macro 32 functional 816); SIGNOFF PASS 28 pass (lock not applicable: no shared lock beside the clone); setup SS +9.0 hold FF +10.7 both modes; 90311 cells; 72.07 mW; own checks all pass; release run on the same database in the record
 overload-1,6_overload.odb,6_overload,9.0,0,11.2,0,0,15460.2,revision 1 ECO by hand on release 1.2 6_eco3 (signoff-7 build): 664 cells hooked up with 0 start cells moved; 80 flops on 23 ungated leaves; 98 same-clock chain links; route stage block-wide hold 9.88 ps under 10.68 so repair stage added 5 buffers; hold FF 11.2 block-wide and 16.7 on 334 new and changed endpoints; prach_overload SIGNOFF PASS 29 (frozen: 669 added 10 removed 0 moved 0 resized 1215 nets rerouted); own checks pass
+signoff-8,6_overload.odb,signoff,9.0,0,11.4,0,0,15460.2,make signoff SIGNOFF_ARGS=--record on a clean clone of 75306e3 in an empty folder: released block rebuilt equal to signoff-7 by hash and SIGNOFF PASS 29 with the lock; ECO part stopped for the chain-order fix and make overload-all SIGNOFF_ARGS=--record after a fast-forward to e589340; ECO 669 added 10 removed 0 moved 0 resized 1213 nets rerouted; 97 same-clock links; 5 repair buffers; hold FF 11.4 block-wide and 17.0 on new and changed paths; prach_overload SIGNOFF PASS 29 and own checks pass; release run on the same database in the record

@@ -23,11 +23,11 @@ prach_overload,die_area_um2,80212.4
 prach_overload,die_aspect,1.27492
 prach_overload,excepted_endpoints,73424
 prach_overload,exceptions,9
-prach_overload,hold_slack_ns,0.011235
+prach_overload,hold_slack_ns,0.011371
 prach_overload,max_delays_ns,10.9042
 prach_overload,period_ns,0.9042
-prach_overload,power_mw,72.245
-prach_overload,setup_slack_ns,0.00898
+prach_overload,power_mw,72.2455
+prach_overload,setup_slack_ns,0.008979
 prach_overload,synth_cells,82402
 prach_overload,timed_endpoints,122798
-prach_overload,wire_length_um,622043
+prach_overload,wire_length_um,622025
