@@ -13,7 +13,6 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/views.mk
-include eco/overload.mk
 
 # Reference model and its generated cases
 model-test:

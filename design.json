@@ -14,9 +14,11 @@
     "rtl/prach_control.v",
     "rtl/prach_decimator.v",
     "rtl/prach_fft.v",
+    "rtl/prach_full_scale.v",
     "rtl/prach_halfband.v",
     "rtl/prach_input.v",
     "rtl/prach_output.v",
+    "rtl/prach_overload.v",
     "rtl/prach_reset_fanout.v",
     "rtl/prach_reset_sync.v",
     "rtl/prach_shifter.v",
@@ -69,7 +71,10 @@
       "+test=stale_capture",
       "+test=framing",
       "+test=occasions",
-      "+test=config"
+      "+test=config",
+      "+test=overload",
+      "+test=overload_crossing",
+      "+test=overload_reset"
     ]
   },
   "spec": "doc/specification.rst",

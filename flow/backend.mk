@@ -106,9 +106,7 @@ liberty: spef
 
 views: gds lef netlist sdc spef liberty
 
-# Full rebuild, sign-off and the project's own checks, then revision 1's
-# ECO on the released database with its own sign-off and checks
-# (eco/overload.mk)
+# Full rebuild, sign-off and the project's own checks
 # SIGNOFF_ARGS passes more options to the sign-off run, such as --record.
 SIGNOFF_ARGS ?=
 # Every check runs even when one before it fails, and the target fails if
@@ -141,5 +139,4 @@ signoff:
 	$(OWN_CHECK) readback-faults || status=1; \
 	wait $$signoff_pid || status=1; \
 	cat $(SIGNOFF_LOG); \
-	$(MAKE) overload-all || status=1; \
 	exit $$status

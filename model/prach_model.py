@@ -207,6 +207,175 @@ def decimate(x, state=None):
     return hb2(u, state.get("hb2"))
 
 
+# Front end from a core reset
+#
+# Frames n count the processed frames after a core reset (n = 0 on the first
+# one). The decimation count of frame n is n + 1 modulo 96 until the first
+# restart, and r modulo 96 after a restart on frame n - r. Each frame whose
+# count is 23 modulo 24 dumps the CIC. Counts 47 and 95 mark the odd HB1
+# inputs and count 95 the odd HB2 inputs. The shifter uses phase 0 until the
+# first restart, because its word and phase are cleared by the reset.
+
+STAGES = ("shifter", "cic", "hb1", "hb2")
+STAGE_BITS = {"shifter": 18, "cic": 20, "hb1": 20, "hb2": 18}
+
+
+class StageOutput:
+    """Outputs [antenna, k] of one stage and the frame n that completes each output k."""
+
+    def __init__(self, frames, i, q):
+        self.frames = frames
+        self.i = i
+        self.q = q
+
+
+def decimation_counts(frames, restarts=()):
+    count = np.mod(np.arange(frames) + 1, DECIMATION)
+    for start in sorted(restarts):
+        count[start:] = np.mod(np.arange(frames - start), DECIMATION)
+    return count
+
+
+def frame_phases(frames, restarts=(), words=()):
+    """Shifter phase of every frame, with words[k] taken at restarts[k]."""
+    phases = np.zeros(frames, np.int64)
+    ordered = sorted(zip(restarts, words))
+    for k, (start, word) in enumerate(ordered):
+        end = ordered[k + 1][0] if k + 1 < len(ordered) else frames
+        phases[start:end] = phase(word, np.arange(end - start))
+    return phases
+
+
+def cic_dumps(x, count):
+    """CIC outputs at every dump frame, with the comb delays cleared by the reset."""
+    value = np.asarray(x, dtype=np.int64)
+    for _ in range(CIC_ORDER):
+        value = np.mod(np.cumsum(value, axis=-1), CIC_MODULUS)
+    dumps = np.nonzero(np.mod(count, CIC_RATIO) == CIC_RATIO - 1)[0]
+    value = value[..., dumps]
+    for _ in range(CIC_ORDER):
+        previous = np.concatenate([np.zeros(value.shape[:-1] + (1,), np.int64), value[..., :-1]], axis=-1)
+        value = np.mod(value - previous, CIC_MODULUS)
+    return dumps, saturate(round_half_up(signed37(value), 17), 20)
+
+
+def halfband_lines(x, odd, taps, shift_bits, bits):
+    """Serial halfband whose odd and even delay lines are filled by the input's tag.
+
+    Every odd input completes one output from the odd line and the tail of
+    the even line. Both lines start from the zeros of the reset flush.
+    """
+    x = np.asarray(x, dtype=np.int64)
+    odd = np.asarray(odd, dtype=bool)
+    odd_taps = taps[0::2]
+    centre = len(taps) // 2
+    even_length = (centre + 1) // 2
+    odd_samples = x[..., odd]
+    even_samples = x[..., ~odd]
+    lead = x.shape[:-1]
+
+    # Index the even tail seen by each odd input
+    evens_before = np.cumsum(~odd)[odd]
+    tail = evens_before - even_length
+    padded_even = np.concatenate([np.zeros(lead + (even_length,), np.int64), even_samples], axis=-1)
+    total = taps[centre] * padded_even[..., tail + even_length]
+
+    # Add the odd line, newest sample on tap 0
+    count = odd_samples.shape[-1]
+    padded_odd = np.concatenate([np.zeros(lead + (len(odd_taps) - 1,), np.int64), odd_samples], axis=-1)
+    for t, tap in enumerate(odd_taps):
+        total += tap * padded_odd[..., len(odd_taps) - 1 - t:len(odd_taps) - 1 - t + count]
+    return saturate(round_half_up(total, shift_bits), bits)
+
+
+def channel_trace(i, q, restarts=(), words=()):
+    """Every stage output of one channel for inputs [antenna, n] of frames n = 0, 1, ... after a core reset."""
+    i = np.asarray(i, dtype=np.int64)
+    q = np.asarray(q, dtype=np.int64)
+    frames = i.shape[-1]
+    count = decimation_counts(frames, restarts)
+
+    # Shift every frame
+    cos_table, sin_table = sincos_table()
+    p = frame_phases(frames, restarts, words)
+    shifted_i, shifted_q = shift(i, q, cos_table[p], sin_table[p])
+    trace = {"shifter": StageOutput(np.arange(frames), shifted_i, shifted_q)}
+
+    # Dump the CIC and tag each output for the halfbands
+    dumps, v_i = cic_dumps(shifted_i, count)
+    _, v_q = cic_dumps(shifted_q, count)
+    hb1_odd = np.isin(count[dumps], (47, 95))
+    trace["cic"] = StageOutput(dumps, v_i, v_q)
+
+    # Run each halfband on its odd inputs
+    hb1_frames = dumps[hb1_odd]
+    hb2_odd = count[hb1_frames] == 95
+    u_i = halfband_lines(v_i, hb1_odd, HB1_TAPS, 17, 20)
+    u_q = halfband_lines(v_q, hb1_odd, HB1_TAPS, 17, 20)
+    trace["hb1"] = StageOutput(hb1_frames, u_i, u_q)
+    y_i = halfband_lines(u_i, hb2_odd, HB2_TAPS, 18, 18)
+    y_q = halfband_lines(u_q, hb2_odd, HB2_TAPS, 18, 18)
+    trace["hb2"] = StageOutput(hb1_frames[hb2_odd], y_i, y_q)
+    return trace
+
+
+# Overload flags
+#
+# A stage output counts when its I or Q is exactly the most positive or most
+# negative code of the stage's width, whether clamped or rounded there.
+
+def full_scale(values, bits):
+    values = np.asarray(values)
+    return (values == (1 << (bits - 1)) - 1) | (values == -(1 << (bits - 1)))
+
+
+def stage_overloads(trace, detector=full_scale):
+    """Boolean [antenna, k] per stage, true where output k stands at full scale."""
+    return {stage: detector(trace[stage].i, STAGE_BITS[stage]) | detector(trace[stage].q, STAGE_BITS[stage])
+            for stage in STAGES}
+
+
+def overload_events(i, q, restarts=(), words=(), channels=1, detector=full_scale):
+    """Frames n of every full-scale output, as events[channel][antenna][stage index].
+
+    words[k] holds the word of each channel taken at restarts[k]. Every
+    built channel counts, whatever CTRL enables.
+    """
+    events = []
+    for channel in range(channels):
+        trace = channel_trace(i, q, restarts, [w[channel] for w in words])
+        overloads = stage_overloads(trace, detector)
+        events.append([[trace[stage].frames[overloads[stage][antenna]] for stage in STAGES]
+                       for antenna in range(np.shape(i)[0])])
+    return events
+
+
+def overload_word(events, first=0, last=None):
+    """OVERLOAD (STATUS bits 23:16) from the outputs completed in frames first to last."""
+    word = 0
+    for per_channel in events:
+        for antenna, per_stage in enumerate(per_channel):
+            for frames in per_stage:
+                inside = frames >= first
+                if last is not None:
+                    inside &= frames <= last
+                if np.any(inside):
+                    word |= 1 << antenna
+    return word
+
+
+def first_overloads(events, first=0):
+    """First full-scale frame from frame first on, [channel, antenna, stage], or -1 for none."""
+    result = np.full((len(events), len(events[0]), len(STAGES)), -1, np.int64)
+    for channel, per_channel in enumerate(events):
+        for antenna, per_stage in enumerate(per_channel):
+            for stage, frames in enumerate(per_stage):
+                later = frames[frames >= first]
+                if len(later):
+                    result[channel, antenna, stage] = later[0]
+    return result
+
+
 # Capture and FFT
 
 def first_capture(seq_offset):
@@ -434,3 +603,78 @@ def transform(case):
 def occasion(case):
     """Output samples spectra[channel][antenna][k] = (I, Q)."""
     return spectrum(*transform(case))
+
+
+# Overload flags of an occasion
+#
+# Every output completed from frame 2,304 of an occasion on (HB2 output 24)
+# depends only on the occasion's own samples, whatever came before its start.
+
+SETTLED_FRAME = output_frame(23) + 1
+
+
+def occasion_overloads(case, channels=1, extra=0):
+    """Full-scale events [channel][antenna][stage] at frames r of an occasion and extra frames after it, from a clean start."""
+    config = CASES[case]
+    r = np.arange(occasion_frames(config["seq_offset"]) + extra)
+    inputs = [stimulus(case, antenna, r) for antenna in range(ANTENNAS)]
+    i = np.stack([pair[0] for pair in inputs])
+    q = np.stack([pair[1] for pair in inputs])
+    return overload_events(i, q, [0], [config["words"][:channels]], channels)
+
+
+# Overload case
+#
+# Frames n count from the first processed frame after a core reset, and every
+# frame carries all eight beats. The occasion starts on frame 1030, off the
+# CIC's schedule, and every channel uses word 0. Antenna 0 overloads the
+# shifter on even frames, antenna 1 the shifter and HB2, antennas 2 and 3 the
+# CIC and HB1 in the transient after the start, and antenna 4 HB2 in two
+# bursts. Antennas 5 to 7 never overload. Each checkpoint reads OVERLOAD as
+# its frame starts and then clears it.
+
+OVERLOAD_CASE = {
+    "frames": 8900, "restart": 1030, "word": 0, "checkpoints": (3450, 5800, 6300, 8800),
+    "stages": ({"shifter"}, {"shifter", "hb2"}, {"cic"}, {"hb1"}, {"hb2"}, set(), set(), set()),
+}
+
+
+def overload_stimulus():
+    """Input I and Q [antenna, n] of the overload case."""
+    frames = OVERLOAD_CASE["frames"]
+    n = np.arange(frames)
+    i = np.zeros((ANTENNAS, frames), np.int64)
+    q = np.zeros((ANTENNAS, frames), np.int64)
+
+    # Alternate the most negative and the most positive pair
+    i[0] = np.where(n % 2 == 0, -32768, 32767)
+    q[0] = i[0]
+
+    # Hold the most negative pair
+    i[1] = -32768
+    q[1] = -32768
+
+    # Set levels whose restart transient reaches full scale
+    # The CIC level starts on frame 960, a multiple of 96, so that its
+    # transient is the one of a level held from the reset and a start 70
+    # frames later.
+    i[2, 960:] = -6524
+    i[3] = -17817
+
+    # Drive HB2 past full scale in two bursts
+    for first, last in ((3500, 4100), (6400, 7000)):
+        i[4, first:last] = 30000
+
+    # Keep the last three below full scale
+    table_i, table_q = prach_table()
+    i[5] = table_i[n]
+    q[5] = table_q[n]
+    i[6] = 20000
+    q[6] = 5000
+    return i, q
+
+
+def overload_case_events(channels=1, detector=full_scale):
+    i, q = overload_stimulus()
+    words = [(OVERLOAD_CASE["word"],) * channels]
+    return overload_events(i, q, [OVERLOAD_CASE["restart"]], words, channels, detector)

@@ -6,6 +6,7 @@ import math
 import os
 import sys
 import unittest
+import unittest.mock
 
 import numpy as np
 
@@ -33,6 +34,11 @@ def fullscale_shifted():
     r = np.arange(model.occasion_frames(1248))
     i, q = np.stack([model.stimulus("fullscale", antenna, r) for antenna in range(model.ANTENNAS)], axis=1)
     return model.shift_stream(i, q, 20000)[0]
+
+
+@functools.lru_cache(maxsize=None)
+def overload_case():
+    return model.overload_case_events()
 
 
 def float_capture(i, q, word, seq_offset, lead):
@@ -204,6 +210,107 @@ def check_expected(spectra):
     return passed, ", ".join(figures)
 
 
+def check_trace(trace):
+    rng = np.random.default_rng(11)
+    word = 20000
+    frames = model.output_frame(40) + 1
+    i = rng.integers(-(1 << 15), 1 << 15, (model.ANTENNAS, 1001 + frames))
+    q = rng.integers(-(1 << 15), 1 << 15, (model.ANTENNAS, 1001 + frames))
+
+    # Restart on frame 0 and compare with the occasion model
+    clean = trace(i[:, :frames], q[:, :frames], [0], [word])
+    shifted_i, shifted_q = model.shift_stream(i[:, :frames], q[:, :frames], word)
+    v = model.cic(shifted_i)
+    u = model.hb1(v)
+    same = (np.array_equal(clean["shifter"].i, shifted_i) and np.array_equal(clean["cic"].i, v)
+            and np.array_equal(clean["hb1"].i, u) and np.array_equal(clean["hb2"].i, model.hb2(u))
+            and np.array_equal(clean["hb2"].q, model.decimate(shifted_q)))
+
+    # Run from the reset without a restart
+    free = trace(i[:, :frames], q[:, :frames])
+    first_dump = int(free["cic"].frames[0]) if free["cic"].frames.size else -1
+    first_output = int(free["hb2"].frames[0]) if free["hb2"].frames.size else -1
+
+    # Restart off the schedule and compare the settled outputs
+    late = trace(i, q, [1001], [word])
+    after = late["hb2"].frames >= 1001
+    settled = model.decimate(model.shift_stream(i[:, 1001:], q[:, 1001:], word)[0])
+    differ = np.nonzero((late["hb2"].i[:, after] != settled).any(axis=0))[0]
+    passed = (same and first_dump == 22 and first_output == 94
+              and np.array_equal(late["hb2"].i[:, after][:, 24:], settled[:, 24:]) and differ.max() == 23)
+    return passed, "restart on frame 0 %s, first dump %d and first output %d after the reset, outputs up to %d changed by a start on frame 1001" % (
+        "matches" if same else "differs", first_dump, first_output, differ.max())
+
+
+def check_overload(events):
+    passed = True
+    figures = []
+    for antenna, intended in enumerate(model.OVERLOAD_CASE["stages"]):
+        reached = [stage for stage, frames in zip(model.STAGES, events[0][antenna]) if len(frames)]
+        passed &= set(reached) == intended
+        if reached:
+            figures.append("%d: %s" % (antenna, ", ".join("%s from %d" % (stage, frames[0]) for stage, frames in
+                                                          zip(model.STAGES, events[0][antenna]) if len(frames))))
+    words = gen_cases.checkpoint_words(events, model.OVERLOAD_CASE["checkpoints"])
+    passed &= words == [0x0F, 0x13, 0x03, 0x13]
+    return passed, "%s; checkpoints %s" % ("; ".join(figures), " ".join("%02x" % word for word in words))
+
+
+def check_tone_flags(case):
+    r = np.arange(model.occasion_frames(1248))
+    i, q = np.stack([model.stimulus(case, antenna, r) for antenna in range(model.ANTENNAS)], axis=1)
+    trace = model.channel_trace(i, q, [0], [model.CASES[case]["words"][0]])
+    events = model.overload_events(i, q, [0], [model.CASES[case]["words"][:1]])
+    reached = [{stage for stage, frames in zip(model.STAGES, per_stage) if np.any(frames >= model.SETTLED_FRAME)}
+               for per_stage in events[0]]
+
+    # Bound the CIC and HB1 away from full scale in steady state
+    peaks = []
+    for stage in ("cic", "hb1"):
+        settled = trace[stage].frames >= model.SETTLED_FRAME
+        peaks.append(max(np.abs(trace[stage].i[:, settled]).max(), np.abs(trace[stage].q[:, settled]).max()))
+    expected = [{"shifter", "hb2"}, {"shifter"}, {"shifter"}, {"shifter", "hb2"}, {"shifter", "hb2"}, set(), set(), set()]
+    passed = reached == expected and peaks[0] <= 331776 and peaks[1] <= 408220
+    return passed, "antennas reach %s, CIC peak %d, HB1 peak %d" % (
+        " ".join("%d:%s" % (a, "+".join(s for s in model.STAGES if s in stages)) for a, stages in enumerate(reached) if stages) or "nothing",
+        peaks[0], peaks[1])
+
+
+def check_transients(off_schedule, on_schedule):
+    table_i, table_q = model.prach_table()
+    rows = 30 * model.ANTENNAS
+    flagged = {}
+    peaks = {}
+    for start in list(off_schedule) + list(on_schedule):
+        frames = start + model.SETTLED_FRAME
+        index = np.mod(409 * np.arange(rows)[:, None] + np.arange(frames)[None, :], model.SEQUENCE_LENGTH)
+        trace = model.channel_trace(table_i[index], table_q[index], [start], [20000])
+        overloads = model.stage_overloads(trace)
+        after = [overloads[stage][:, trace[stage].frames >= start].any(axis=1) for stage in model.STAGES]
+        flagged[start] = int(np.any(after, axis=0).sum())
+        late = trace["cic"].frames >= start
+        peaks[start] = max(np.abs(trace["cic"].i[:, late]).max(), np.abs(trace["cic"].q[:, late]).max())
+    off = sum(flagged[start] for start in off_schedule)
+    on = sum(flagged[start] for start in on_schedule)
+    passed = off > 0 and on == 0 and max(peaks[start] for start in on_schedule) <= 331776
+    return passed, "%d of %d antenna starts off the schedule set a flag, %d of %d on it (CIC peak %d off, %d on)" % (
+        off, rows * len(off_schedule), on, rows * len(on_schedule),
+        max(peaks[start] for start in off_schedule), max(peaks[start] for start in on_schedule))
+
+
+def check_overload_files(generated):
+    passed = True
+    figures = []
+    for name, words in generated.items():
+        with open(os.path.join(model.CASE_DIRECTORY, name)) as handle:
+            lines = [line.strip() for line in handle if not line.startswith("//")]
+        written = ["%08x" % word for word in words]
+        mismatches = sum(a != b for a, b in zip(lines, written)) + abs(len(lines) - len(written))
+        passed &= mismatches == 0
+        figures.append("%s %d of %d lines differ" % (name, mismatches, len(lines)))
+    return passed, ", ".join(figures)
+
+
 # Inputs the checks must reject
 
 def wrong_gain_sincos(p):
@@ -215,6 +322,18 @@ def float_phases(word, count):
     steps = np.full(count, word / model.PHASE_MODULUS, dtype=np.float32)
     turns = np.mod(np.cumsum(steps, dtype=np.float32) - steps[0], 1)
     return np.mod(np.floor(turns * model.PHASE_MODULUS + 0.5).astype(np.int64), model.PHASE_MODULUS)
+
+
+def reset_count_trace(i, q, restarts=(), words=()):
+    """The trace with frame n counted as n, not n + 1, after the reset."""
+    counts = model.decimation_counts
+    with unittest.mock.patch.object(model, "decimation_counts",
+                                    lambda frames, starts=(): np.mod(counts(frames, starts) - (np.arange(frames) < min(starts, default=frames)), 96)):
+        return model.channel_trace(i, q, restarts, words)
+
+
+def positive_full_scale(values, bits):
+    return np.asarray(values) == (1 << (bits - 1)) - 1
 
 
 def integer_phases(word, count):
@@ -289,7 +408,27 @@ class ModelTest(unittest.TestCase):
                    "fullscale": model.spectrum(*fullscale_transform())}
         self.report("case files", check_expected(spectra))
 
-    def test_12_bad_inputs(self):
+    def test_12_trace(self):
+        self.report("trace", check_trace(model.channel_trace))
+
+    def test_13_overload(self):
+        self.report("overload", check_overload(overload_case()))
+
+    def test_14_tone_flags(self):
+        self.report("tone flags", check_tone_flags("fullscale"))
+
+    def test_15_overload_files(self):
+        table_i, table_q = model.overload_stimulus()
+        generated = {"overload_table.hex": gen_cases.pack(table_i.T.reshape(-1), table_q.T.reshape(-1)),
+                     "overload_expected.hex": gen_cases.overload_case_words()}
+        for case in model.CASES:
+            generated["%s_overload.hex" % case] = gen_cases.occasion_overload_words(case)
+        self.report("overload files", check_overload_files(generated))
+
+    def test_16_transients(self):
+        self.report("transients", check_transients(range(2000, 2014), (2015, 2039)))
+
+    def test_17_bad_inputs(self):
         real, imag = workload_transform()
         wrong_order = model.spectrum(real, imag, order=np.arange(model.SUBCARRIERS))
         u = model.hb1(model.cic(fullscale_shifted()))
@@ -306,6 +445,11 @@ class ModelTest(unittest.TestCase):
             ("prefix", check_prefix(0)),
             ("saturation", check_saturation([(wrap(y_unclamped, 18), y_unclamped, 18)])),
             ("case files", check_expected({"workload": wrong_order})),
+            ("trace", check_trace(reset_count_trace)),
+            ("overload", check_overload(model.overload_case_events(detector=positive_full_scale))),
+            ("tone flags", check_tone_flags("workload")),
+            ("overload files", check_overload_files({"overload_expected.hex": gen_cases.overload_case_words()[::-1]})),
+            ("transients", check_transients((2039,), (2015,))),
         ]
         missed = [name for name, (passed, _) in bad if passed]
         print("%-14s %s: %d of %d checks reject their bad input%s" % (

@@ -108,6 +108,7 @@ module prach #(
     wire [11*NCH-1:0] dec_index;
     wire [18*NCH-1:0] dec_i;
     wire [18*NCH-1:0] dec_q;
+    wire [8*NCH-1:0]  dec_overload;
 
     genvar channel;
 
@@ -156,7 +157,8 @@ module prach #(
                 .dec_antenna       (dec_antenna[3*channel +: 3]),
                 .dec_index         (dec_index[11*channel +: 11]),
                 .dec_i             (dec_i[18*channel +: 18]),
-                .dec_q             (dec_q[18*channel +: 18])
+                .dec_q             (dec_q[18*channel +: 18]),
+                .overload          (dec_overload[8*channel +: 8])
             );
         end
     endgenerate
@@ -345,17 +347,32 @@ module prach #(
         .core_config         ({core_config_freq_words, core_config_first_index, core_config_channels})
     );
 
+    // Register the overload events
+    wire [7:0] overload_events;
+
+    prach_overload #(
+        .NCH (NCH)
+    ) u_overload (
+        .clk               (clk),
+        .rst_n             (rst_n_control),
+        .channel_overloads (dec_overload),
+        .overload_events   (overload_events)
+    );
+
     // Cross the status
     wire [3:0] apb_events;
     wire       apb_busy;
+    wire [7:0] apb_overloads;
 
     prach_cdc_status u_cdc_status (
         .clk            (clk),
         .rst_n          (rst_n_control),
         .core_events    ({occ_drop, event_stray_occ, event_short_frame, event_tag_error}),
         .core_busy      (busy),
+        .core_overloads (overload_events),
         .pclk           (pclk),
         .apb_events     (apb_events),
+        .apb_overloads  (apb_overloads),
         .apb_busy       (apb_busy),
         .apb_core_reset (apb_core_reset)
     );
@@ -399,6 +416,7 @@ module prach #(
         .core_events         (apb_events),
         .core_busy           (apb_busy),
         .core_reset          (apb_core_reset),
+        .core_overloads      (apb_overloads),
         .counter_request     (counter_request),
         .counter_acknowledge (counter_acknowledge),
         .counter_values      (counter_values)

@@ -24,6 +24,7 @@ module prach_apb #(
     input  wire [3:0]        core_events,
     input  wire              core_busy,
     input  wire              core_reset,
+    input  wire [7:0]        core_overloads,
 
     output wire              counter_request,
     input  wire              counter_acknowledge,
@@ -32,6 +33,7 @@ module prach_apb #(
 
     localparam [1:0]  CHANNEL_COUNT   = NCH[1:0];
     localparam [11:0] DECIMATOR_DELAY = 12'd1174;
+    localparam [3:0]  REVISION        = 4'd1;
 
     // Decode the address
     wire access     = psel && penable;
@@ -165,6 +167,19 @@ module prach_apb #(
         end
     end
 
+    // Set and clear the overload bits
+    reg [7:0] overload_q;
+
+    always @(posedge pclk) begin
+        if (!rst_n) begin
+            overload_q <= 8'd0;
+        end else if (write && sel_status) begin
+            overload_q <= (overload_q & ~pwdata[23:16]) | core_overloads;
+        end else begin
+            overload_q <= overload_q | core_overloads;
+        end
+    end
+
     // Select the read data
     reg [31:0] read_data;
 
@@ -188,12 +203,14 @@ module prach_apb #(
             read_data[9]    = core_reset;
             read_data[10]   = core_busy;
             read_data[11]   = config_pending;
+            read_data[23:16] = overload_q;
         end
         if (sel_counter && count_valid_q && !core_reset) begin
             read_data[15:0] = count_q;
         end
         if (sel_info) begin
             read_data[1:0]   = CHANNEL_COUNT;
+            read_data[7:4]   = REVISION;
             read_data[27:16] = DECIMATOR_DELAY;
         end
     end

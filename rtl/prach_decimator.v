@@ -18,7 +18,9 @@ module prach_decimator #(
     output wire [2:0]  dec_antenna,
     output wire [10:0] dec_index,
     output wire [17:0] dec_i,
-    output wire [17:0] dec_q
+    output wire [17:0] dec_q,
+
+    output wire [7:0]  overload
 );
 
     // Count frames from the restart
@@ -159,6 +161,54 @@ module prach_decimator #(
         .out_q       (hb2_q),
         .out_tag     (hb2_tag)
     );
+
+    // Flag full-scale outputs of the shifter, the CIC and both halfbands
+    wire [7:0] shift_full_scale;
+    wire [7:0] cic_full_scale;
+    wire [7:0] hb1_full_scale;
+    wire [7:0] hb2_full_scale;
+
+    prach_full_scale #(
+        .WIDTH (18)
+    ) u_shift_full_scale (
+        .in_valid   (shift_valid),
+        .in_antenna (shift_antenna),
+        .in_i       (shift_i),
+        .in_q       (shift_q),
+        .full_scale (shift_full_scale)
+    );
+
+    prach_full_scale #(
+        .WIDTH (20)
+    ) u_cic_full_scale (
+        .in_valid   (cic_valid),
+        .in_antenna (cic_antenna),
+        .in_i       (cic_i),
+        .in_q       (cic_q),
+        .full_scale (cic_full_scale)
+    );
+
+    prach_full_scale #(
+        .WIDTH (20)
+    ) u_hb1_full_scale (
+        .in_valid   (hb1_valid),
+        .in_antenna (hb1_antenna),
+        .in_i       (hb1_i),
+        .in_q       (hb1_q),
+        .full_scale (hb1_full_scale)
+    );
+
+    prach_full_scale #(
+        .WIDTH (18)
+    ) u_hb2_full_scale (
+        .in_valid   (hb2_valid),
+        .in_antenna (hb2_antenna),
+        .in_i       (hb2_i),
+        .in_q       (hb2_q),
+        .full_scale (hb2_full_scale)
+    );
+
+    assign overload = shift_full_scale | cic_full_scale | hb1_full_scale | hb2_full_scale;
 
     // Offset channel 1 by one cycle
     // Both channels see the same beats and restarts, and one antenna's

@@ -36,8 +36,8 @@ reason = "tuser[9:0] is the first subcarrier of the beat, which is always even (
 
 [[allow]]
 what = "constant_output"
-names = ["prdata[19]", "prdata[21]", "prdata[22]", "prdata[24]", "prdata[25]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[30]", "prdata[31]"]
-reason = "no register of the map defines these bits at any address, and undefined bits read as 0"
+names = ["prdata[24]", "prdata[25]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[30]", "prdata[31]"]
+reason = "only INFO defines bits 24 to 31, with D = 1174 in bits 27:16, which has 0 in bits 24, 25 and 27, and the undefined bits read as 0"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -61,6 +61,11 @@ reason = "in scan shift both resets are held inactive from outside, and each sti
 scheme = "synchroniser"
 from = ["u_apb.counter_request", "u_cdc_config.acknowledge_q", "u_cdc_config.request_q", "u_cdc_counter.acknowledge_q", "u_cdc_status.event_level_q", "u_control.busy", "u_control.config_request", "u_control.config_valid"]
 reason = "request and acknowledge levels of the configuration and counter handshakes, the status event toggles and the busy level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_status.overload_level_q"]
+reason = "the overload event of each antenna, stretched to 32 core cycles in its own lane and taken to the APB domain through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -32,6 +32,30 @@ module prach_tb;
     localparam [31:0] CORE_RESET = 32'h200;
     localparam [31:0] BUSY = 32'h400;
     localparam [31:0] CFG_PENDING = 32'h800;
+    localparam [31:0] OVERLOAD = 32'h00FF_0000;
+    localparam integer REVISION = 1;
+
+    localparam integer OVERLOAD_FRAMES = 9000;
+    localparam integer STAGE_COUNT = 4;
+    localparam [31:0] NO_FRAME = 32'hFFFFFFFF;
+    localparam [31:0] MOST_NEGATIVE_PAIR = 32'h8000_8000;
+    localparam [31:0] MOST_POSITIVE_PAIR = 32'h7FFF_7FFF;
+    localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+
+    localparam integer SOURCE_CASE = 0;
+    localparam integer SOURCE_TABLE = 1;
+    localparam integer SOURCE_PULSES = 2;
+    localparam integer SOURCE_RESTART = 3;
+
+    // Source of the overload_reset run, found with the model
+    // The level puts CIC outputs 519,794 and 522,348 into the HB1 even lines at the restart, and the square
+    // wave after the reset keeps every stage below 74,000 at HB2 from a clean start.
+    localparam integer RESTART_FRAME = 1030;
+    localparam integer RESTART_LEVEL = -27506;
+    localparam integer RESET_AFTER_RESTART = 100;
+    localparam integer SQUARE_OFFSET = 92;
+    localparam integer SQUARE_HALF = 96;
+    localparam integer SQUARE_LEVEL = 32767;
 
     localparam integer FAULT_NONE = 0;
     localparam integer FAULT_TAG = 1;
@@ -113,19 +137,49 @@ module prach_tb;
         forever #half_period clk = ~clk;
     end
 
+    // pclk rises at 5 ns and every 10 ns after
+    localparam longint PCLK_PS = 10000;
+    localparam longint PCLK_FIRST_PS = 5000;
+
     always #5 pclk = ~pclk;
+
+    // Take $realtime into a variable first, since Verilator drops its fraction inside a cast
+    function automatic longint now_ps;
+        realtime now;
+        now = $realtime;
+        return longint'(now * 1000.0);
+    endfunction
+
+    // Measure the applied clk period, which the simulator rounds to its precision
+    longint clk_ps = 904;
+    longint clk_low_ps = 452;
+
+    initial begin
+        longint fall;
+        @(negedge clk);
+        fall = now_ps();
+        @(posedge clk);
+        clk_low_ps = now_ps() - fall;
+        @(negedge clk);
+        clk_ps = now_ps() - fall;
+    end
 
     // Tables and expected spectra
     reg [31:0] prach_table [0:PERIOD_SAMPLES-1];
     reg [15:0] cos_table [0:QUARTER_TURN];
     reg [31:0] boundary_table [0:8*PATTERN_LENGTH-1];
     reg [31:0] expected [0:2*8*BINS-1];
+    reg [31:0] overload_table [0:8*OVERLOAD_FRAMES-1];
+    reg [31:0] overload_expected [0:127];
+    reg [31:0] occasion_overload [0:66];
+    integer    overload_frames = 0;
 
     // Case description
     integer seq_offset;
     longint freq0;
     longint freq1;
     reg     cp_rotate;
+    reg [7:0] every_frame_flags;
     integer antenna_mode [0:7];
     integer antenna_tone [0:7];
     integer antenna_amp [0:7];
@@ -137,6 +191,7 @@ module prach_tb;
     longint cycle = 0;
     longint cycle_limit = 200000;
     integer nch = 1;
+    integer revision = 0;
     integer channel_mask = 1;
     reg     monitors_on = 1'b0;
 
@@ -150,6 +205,27 @@ module prach_tb;
     integer occasion_requests = 0;
     longint last_sequence_frame = 0;
     longint last_sample_cycle = -1;
+
+    // Table and pulse sources
+    integer source_mode = SOURCE_CASE;
+    longint frame_number = -1;
+    reg     frame_processed = 1'b0;
+    integer frame_idle = 8;
+    longint request_frame = -1;
+    longint pulse_frame = -1;
+    reg [7:0] pulse_antennas = 8'd0;
+    integer pulse_idle = 8;
+    longint extra_frame = -1;
+    integer extra_cycles = 0;
+    reg [7:0] reset_antennas = 8'd0;
+    reg     level_antenna0 = 1'b0;
+    reg     square_wave = 1'b0;
+    reg [7:0] alternating = 8'd0;
+    longint alternating_from [0:7];
+    longint alternating_to [0:7];
+    longint beat_accept_ps [0:7];
+    longint beat_accept_frame [0:7];
+    longint frame_accept_ps [0:OVERLOAD_FRAMES-1];
 
     // Core reset control
     integer reset_hold = 0;
@@ -318,6 +394,7 @@ module prach_tb;
 
     // Case selection
     task automatic select_case(input string name);
+        every_frame_flags = 8'h00;
         seq_offset = 1248;
         freq0 = 20000;
         freq1 = 176000;
@@ -329,6 +406,9 @@ module prach_tb;
             antenna_amp = '{0, 0, 0, 0, 0, 0, 0, 0};
             antenna_shift = '{0, 0, 0, 0, 0, 0, 0, 0};
         end else if (name == "fullscale") begin
+            // Antennas 1 and 2 hold a magnitude of 46,341, which the shifter's gain of 4 puts at full scale
+            // in I or Q on every frame of this case.
+            every_frame_flags = 8'h06;
             cp_rotate = 1'b0;
             antenna_mode = '{2, 1, 3, 2, 2, 0, 0, 0};
             antenna_tone = '{419, -1, -1, 0, 838, -1, -1, -1};
@@ -345,18 +425,70 @@ module prach_tb;
         note($sformatf("case %s selected", name));
     endtask
 
+    // Find a case file from the bench's own path
+    // The cases sit beside the bench's tb folder, so that a patched copy of the tree under build/ reads its own
+    // cases and not those of the checkout that the simulator runs from.
+    function automatic string case_file(input string name);
+        string source;
+        integer cut;
+        integer slashes;
+        source = `__FILE__;
+        cut = source.len();
+        slashes = 0;
+        while (cut > 0 && slashes < 2) begin
+            cut = cut - 1;
+            if (source[cut] == "/")
+                slashes = slashes + 1;
+        end
+        if (slashes < 2)
+            return {"tests/cases/", name};
+        return {source.substr(0, cut), "tests/cases/", name};
+    endfunction
+
     task automatic load_expected(input string name);
-        $readmemh({"tests/cases/", name, "_expected.hex"}, expected);
+        $readmemh(case_file({name, "_expected.hex"}), expected);
         note($sformatf("expected spectra of case %s loaded", name));
     endtask
+
+    function automatic [31:0] table_sample(input integer antenna, input reg processed);
+        if (!processed || frame_number >= overload_frames)
+            return 32'd0;
+        return overload_table[8 * frame_number + antenna];
+    endfunction
+
+    function automatic [31:0] pulse_sample(input integer antenna, input reg processed);
+        if (!processed)
+            return reset_antennas[antenna] ? MOST_NEGATIVE_PAIR : 32'd0;
+        if (frame_number == pulse_frame && pulse_antennas[antenna])
+            return MOST_NEGATIVE_PAIR;
+        if (alternating[antenna] && frame_number >= alternating_from[antenna] && frame_number < alternating_to[antenna])
+            return (frame_number % 2 == 0) ? MOST_NEGATIVE_PAIR : MOST_POSITIVE_PAIR;
+        if (antenna == 0 && level_antenna0)
+            return 32'd30000;
+        return 32'd0;
+    endfunction
+
+    function automatic [31:0] restart_sample(input reg processed);
+        longint sample;
+        if (!processed)
+            return 32'd0;
+        sample = RESTART_LEVEL;
+        if (square_wave)
+            sample = ((frame_number + SQUARE_OFFSET) / SQUARE_HALF) % 2 == 0 ? SQUARE_LEVEL : -SQUARE_LEVEL;
+        return {16'd0, sample[15:0]};
+    endfunction
 
     // Input source
     task automatic drive_input;
         reg ready;
         reg valid;
         reg request;
+        reg processed;
+        reg [31:0] data;
         integer tag;
         ready = s_axis_tready;
+        if (!ready)
+            frame_number = -1;
         if (position == 0) begin
             frame_index = frame_index + 1;
             fault = fault_request;
@@ -368,6 +500,17 @@ module prach_tb;
                 frame_length = 8;
             if (fault == FAULT_GAP)
                 frame_length = 10;
+
+            // Count processed frames
+            frame_idle = 8;
+            frame_processed = ready;
+            if (ready) begin
+                frame_number = frame_number + 1;
+                if (frame_number == pulse_frame)
+                    frame_idle = pulse_idle;
+                if (frame_number == extra_frame)
+                    frame_length = 9 + extra_cycles;
+            end
         end
 
         valid = 1'b0;
@@ -380,8 +523,11 @@ module prach_tb;
                 valid = 1'b1;
                 tag = position - 1;
             end
-        end else if (position < 8) begin
+        end else if (position < frame_idle) begin
             valid = 1'b1;
+        end else if (position > frame_idle && position <= 8) begin
+            valid = 1'b1;
+            tag = position - 1;
         end
         if (fault == FAULT_TAG && position == 3)
             tag = 5;
@@ -394,11 +540,33 @@ module prach_tb;
             occasion_requests = occasion_requests - 1;
             frame_index = 0;
         end
+        if (position == 0 && ready && request_frame >= 0 && frame_number == request_frame) begin
+            request = 1'b1;
+            frame_index = 0;
+        end
 
+        processed = frame_processed && ready && frame_number >= 0;
+        data = 32'd0;
+        if (valid) begin
+            case (source_mode)
+                SOURCE_TABLE: data = table_sample(tag % 8, processed);
+                SOURCE_PULSES: data = pulse_sample(tag % 8, processed);
+                SOURCE_RESTART: data = restart_sample(processed);
+                default: data = stimulus(tag % 8, frame_index);
+            endcase
+        end
         s_axis_tvalid = valid;
         s_axis_tuser = tag[2:0];
-        s_axis_tdata = valid ? stimulus(tag % 8, frame_index) : 32'd0;
+        s_axis_tdata = data;
         occ_start = request;
+
+        // Record accept times
+        if (valid && ready && tag == 0 && frame_number >= 0 && frame_number < OVERLOAD_FRAMES)
+            frame_accept_ps[frame_number] = now_ps() + clk_low_ps;
+        if (valid && processed && frame_number == pulse_frame && pulse_antennas[tag % 8]) begin
+            beat_accept_ps[tag % 8] = now_ps() + clk_low_ps;
+            beat_accept_frame[tag % 8] = frame_number;
+        end
         if (valid && ready && tag == 7 && frame_index == last_sequence_frame)
             last_sample_cycle = cycle;
 
@@ -743,6 +911,62 @@ module prach_tb;
         expect_status(STICKY, 0, "sticky bits after clearing");
     endtask
 
+    // Accesses at chosen pclk edges
+    function automatic longint edge_ps(input longint index);
+        return PCLK_FIRST_PS + index * PCLK_PS;
+    endfunction
+
+    function automatic longint edge_at(input longint time_ps);
+        return (time_ps - PCLK_FIRST_PS) / PCLK_PS;
+    endfunction
+
+    function automatic longint edge_after(input longint time_ps);
+        return edge_at(time_ps) + 1;
+    endfunction
+
+    // Start an access so that it completes at pclk edge index
+    // The master starts its setup phase at the first rising edge after the request, or at once when the
+    // request comes on the edge that completed the last access.
+    task automatic apb_at(input longint index, input reg write, input [31:0] data, input string what);
+        longint setup_ps;
+        setup_ps = edge_ps(index - 2);
+        if (now_ps() >= setup_ps && !(now_ps() == setup_ps && $realtime == apb_edge_time)) begin
+            fail($sformatf("%s: access due at pclk edge %0d could not start in time", what, index));
+            return;
+        end
+        if (now_ps() < edge_ps(index - 3) + 1000)
+            #((edge_ps(index - 3) + 1000 - now_ps()) / 1000.0);
+        apb_issue(write, ADDR_STATUS, data, EXPECT_OKAY, 32'd0, 32'd0, what);
+        if (now_ps() != edge_ps(index))
+            fail($sformatf("%s: access completed at %0d ps, expected pclk edge %0d at %0d ps", what, now_ps(), index, edge_ps(index)));
+    endtask
+
+    task automatic status_at(input longint index, input string what);
+        apb_at(index, 1'b0, 32'd0, what);
+    endtask
+
+    task automatic clear_flags_at(input longint index, input [7:0] antennas, input string what);
+        apb_at(index, 1'b1, {8'd0, antennas, 16'd0}, what);
+    endtask
+
+    // Compare OVERLOAD of the last read
+    task automatic check_flags(input [7:0] mask, input [7:0] value, input string what);
+        reg [7:0] flags;
+        flags = apb_result_data[23:16];
+        if ((flags & mask) != (value & mask))
+            fail($sformatf("%s: OVERLOAD 0x%02h, expected 0x%02h under mask 0x%02h (read completed at %0d ps)",
+                           what, flags, value & mask, mask, now_ps()));
+    endtask
+
+    task automatic expect_flags(input [7:0] mask, input [7:0] value, input string what);
+        apb_issue(1'b0, ADDR_STATUS, 32'd0, EXPECT_OKAY, 32'd0, 32'd0, what);
+        check_flags(mask, value, what);
+    endtask
+
+    task automatic clear_flags(input [7:0] antennas);
+        apb_write(ADDR_STATUS, {8'd0, antennas, 16'd0});
+    endtask
+
     // Waits on the sample stream
     task automatic wait_frames(input integer count);
         repeat (count) @(frame_event);
@@ -809,6 +1033,7 @@ module prach_tb;
     task automatic read_info;
         reg [31:0] info;
         apb_read(ADDR_INFO, info);
+        revision = info[7:4];
         nch = info[1:0];
         if (nch != 1 && nch != 2) begin
             fail($sformatf("INFO reports NCH = %0d", nch));
@@ -817,7 +1042,12 @@ module prach_tb;
         if (info[27:16] != GROUP_DELAY)
             fail($sformatf("INFO reports D = %0d", info[27:16]));
         channel_mask = (1 << nch) - 1;
-        note($sformatf("INFO: NCH %0d, D %0d", nch, info[27:16]));
+        note($sformatf("INFO: NCH %0d, D %0d, REVISION %0d", nch, info[27:16], revision));
+    endtask
+
+    task automatic check_revision;
+        if (revision != REVISION)
+            fail($sformatf("INFO reports REVISION %0d, expected %0d", revision, REVISION));
     endtask
 
     task automatic configure;
@@ -869,6 +1099,14 @@ module prach_tb;
         occasions_expected = 1;
         start_occasion("occasion");
         note("occasion accepted");
+
+        // Clear and read OVERLOAD
+        wait_frame_index(occasion_overload[1]);
+        clear_flags(8'hFF);
+        wait_frame_index(occasion_overload[2]);
+        expect_flags(8'hFF, occasion_flags(), "OVERLOAD on the last capture frame");
+        note($sformatf("OVERLOAD 0x%02h on the last capture frame", apb_result_data[23:16]));
+
         wait_capture_end();
         wait_beats(1);
         note("first beat out");
@@ -891,9 +1129,11 @@ module prach_tb;
         occasions_expected = 1;
         start_occasion("occasion");
         note("occasion accepted with random backpressure and a 10-cycle frame in every 7");
+        wait_frame_index(occasion_overload[1]);
+        clear_flags(8'hFF);
 
         // Change the configuration during capture
-        wait_frames(3000);
+        wait_frame_index(3000);
         apb_write(ADDR_FREQ0, 30000);
         apb_write(ADDR_SEQ_OFFSET, 2400);
         wait_status(CFG_PENDING, 0, 100, "mid-capture configuration taken");
@@ -903,6 +1143,7 @@ module prach_tb;
 
         // Reset the APB side alone
         wait_frames(2000);
+        check_occasion_flags("OVERLOAD before presetn");
         @(posedge pclk);
         presetn <= 1'b0;
         wait_pclk(80);
@@ -914,11 +1155,18 @@ module prach_tb;
         if (nch == 2)
             apb_expect(ADDR_FREQ1, 32'hFFFFFFFF, 0, "FREQ1 after presetn");
         expect_status(STICKY | CFG_VALID | CORE_RESET | BUSY, CFG_VALID | BUSY, "STATUS after presetn");
+        check_flags(~occasion_flags_by(NEVER) | every_frame_flags, every_frame_flags, "OVERLOAD after presetn");
         expect_counters(0, 0, "after presetn");
         note("APB side reset alone during capture");
 
-        // Restore the registers
+        // Restore the registers and clear OVERLOAD
+        // Every flagged antenna of this case reaches full scale at least every 192 frames of the occasion,
+        // so the word read on the last capture frame does not depend on when this clear comes.
         configure();
+        clear_flags(8'hFF);
+        wait_frame_index(occasion_overload[2]);
+        expect_flags(8'hFF, occasion_flags(), "OVERLOAD on the last capture frame");
+        note($sformatf("OVERLOAD 0x%02h on the last capture frame", apb_result_data[23:16]));
         wait_capture_end();
 
         // Hold the last beat
@@ -942,6 +1190,7 @@ module prach_tb;
         sink_spectrum = 0;
         sink_beat = 0;
         long_reset_checks();
+        expect_flags(8'hFF, occasion_flags(), "OVERLOAD kept through the core reset");
         occasion_requests = 1;
         ready_mode = READY_HIGH;
         recover_after_reset("core reset (2000 cycles, during output)");
@@ -1259,7 +1508,7 @@ module prach_tb;
         apb_expect(ADDR_FREQ0, 32'hFFFFFFFF, 0, "FREQ0 reset value");
         if (nch == 2)
             apb_expect(ADDR_FREQ1, 32'hFFFFFFFF, 0, "FREQ1 reset value");
-        expect_status(STICKY | CORE_RESET | BUSY, 0, "STATUS reset value");
+        expect_status(OVERLOAD | STICKY | CORE_RESET | BUSY, 0, "STATUS reset value");
         expect_counters(0, 0, "counter reset values");
         wait_status(CFG_VALID | CFG_PENDING, CFG_VALID, 100, "reset configuration sent");
         note("reset values read");
@@ -1268,7 +1517,7 @@ module prach_tb;
         apb_write_refused(ADDR_INFO, 32'h0000_0003);
         apb_write_refused(ADDR_OCC_COUNT, 32'h0000_0005);
         apb_write_refused(ADDR_DROP_COUNT, 32'h0000_0005);
-        apb_expect(ADDR_INFO, 32'hFFFFFFFF, (GROUP_DELAY << 16) | nch, "INFO after a write");
+        apb_expect(ADDR_INFO, 32'hFFFFFFFF, (GROUP_DELAY << 16) | (REVISION << 4) | nch, "INFO after a write");
         expect_counters(0, 0, "counters after writes");
         note("writes to read-only registers refused");
 
@@ -1343,18 +1592,637 @@ module prach_tb;
         note("CFG_PENDING held through the core reset, configuration sent after it");
     endtask
 
+    // Overload flags
+    function automatic integer stage_earliest(input integer stage);
+        case (stage)
+            0: return 15;
+            1: return 28;
+            2: return 55;
+            default: return 129;
+        endcase
+    endfunction
+
+    function automatic integer stage_latest(input integer stage);
+        case (stage)
+            0: return 15;
+            1: return 56;
+            2: return 184;
+            default: return 595;
+        endcase
+    endfunction
+
+    function automatic string stage_name(input integer stage);
+        case (stage)
+            0: return "shifter";
+            1: return "CIC";
+            2: return "HB1";
+            default: return "HB2";
+        endcase
+    endfunction
+
+    // Crossing delay bounds
+    function automatic longint settle_ps;
+        return 2 * clk_ps + 4 * PCLK_PS;
+    endfunction
+
+    function automatic longint hold_ps;
+        return 2 * clk_ps + 2 * PCLK_PS;
+    endfunction
+
+    // Accept time of a beat some 9-cycle frames after the present frame start
+    function automatic longint beat_time(input integer frames_ahead, input integer antenna, input integer idle);
+        return now_ps() + clk_low_ps + (9 * frames_ahead + antenna + (antenna >= idle ? 1 : 0)) * clk_ps;
+    endfunction
+
+    task automatic request_pulse(input longint frame, input [7:0] antennas, input integer idle);
+        pulse_frame = frame;
+        pulse_antennas = antennas;
+        pulse_idle = idle;
+    endtask
+
+    task automatic wait_frame_start(input longint target, input string what);
+        if (frame_number >= target)
+            fail($sformatf("%s: frame %0d had started before the bench was ready for it", what, target));
+        while (frame_number < target)
+            @(frame_event);
+    endtask
+
+    // Confirm that a planned beat went out as predicted
+    task automatic check_beat_time(input integer antenna, input longint frame, input longint accept_ps);
+        if (beat_accept_frame[antenna] != frame || beat_accept_ps[antenna] != accept_ps)
+            fail($sformatf("antenna %0d beat of frame %0d accepted at %0d ps on frame %0d, planned at %0d ps",
+                           antenna, frame, beat_accept_ps[antenna], beat_accept_frame[antenna], accept_ps));
+    endtask
+
+    // Occasion files
+    task automatic load_occasion_overload(input string name);
+        $readmemh(case_file({name, "_overload.hex"}), occasion_overload);
+        note($sformatf("OVERLOAD of case %s loaded: cleared on frame %0d, read on frame %0d", name, occasion_overload[1], occasion_overload[2]));
+    endtask
+
+    function automatic [7:0] occasion_flags;
+        return (nch == 2) ? occasion_overload[0][15:8] : occasion_overload[0][7:0];
+    endfunction
+
+    // Flagged antennas by a frame
+    function automatic [7:0] occasion_flags_by(input longint frame);
+        reg [7:0] flags;
+        reg [31:0] word;
+        integer channel;
+        integer antenna;
+        integer stage;
+        flags = 8'd0;
+        for (channel = 0; channel < nch; channel = channel + 1)
+            for (antenna = 0; antenna < 8; antenna = antenna + 1)
+                for (stage = 0; stage < STAGE_COUNT; stage = stage + 1) begin
+                    word = occasion_overload[3 + 32 * channel + 4 * antenna + stage];
+                    if (word != NO_FRAME && longint'(word) <= frame)
+                        flags[antenna] = 1'b1;
+                end
+        return flags;
+    endfunction
+
+    // Read OVERLOAD during the occasion, after its clear
+    // A full-scale output reaches its bit within 595 + 2 clk and 4 pclk cycles, under 72 frames.
+    task automatic check_occasion_flags(input string what);
+        reg [7:0] ever;
+        reg [7:0] settled;
+        ever = occasion_flags_by(NEVER);
+        settled = occasion_flags_by(frame_index - 72);
+        expect_flags(~ever | settled, settled, what);
+        note($sformatf("%s: OVERLOAD 0x%02h on frame %0d", what, apb_result_data[23:16], frame_index));
+    endtask
+
+    // Overload case of the model
+    reg [7:0] overload_zero = 8'd0;
+    reg [7:0] overload_continuous = 8'd0;
+    reg [7:0] overload_cleared = 8'd0;
+    longint overload_first [0:8*STAGE_COUNT-1];
+    longint overload_continuous_ps [0:7];
+    longint overload_seen_frame [0:7];
+
+    task automatic load_overload_case;
+        integer index;
+        $readmemh(case_file("overload_table.hex"), overload_table);
+        $readmemh(case_file("overload_expected.hex"), overload_expected);
+        overload_frames = overload_expected[0];
+        if (overload_frames < 1 || overload_frames > OVERLOAD_FRAMES || overload_expected[3] < 1 || overload_expected[3] > 16) begin
+            fail($sformatf("overload_expected.hex gives %0d frames and %0d checkpoints", overload_expected[0], overload_expected[3]));
+            overload_frames = 0;
+        end
+        request_frame = overload_expected[1];
+        for (index = 0; index < 8 * STAGE_COUNT; index = index + 1) begin
+            overload_first[index] = overload_expected[4 + overload_expected[3] + index];
+            if (overload_expected[4 + overload_expected[3] + index] == NO_FRAME)
+                overload_first[index] = -1;
+        end
+        note($sformatf("overload case loaded: %0d frames, occasion start on frame %0d, %0d checkpoints",
+                       overload_frames, request_frame, overload_expected[3]));
+    endtask
+
+    // First event time of an antenna
+    function automatic longint overload_event_ps(input integer antenna, input reg latest);
+        integer stage;
+        longint frame;
+        longint event_ps;
+        longint result;
+        result = NEVER;
+        for (stage = 0; stage < STAGE_COUNT; stage = stage + 1) begin
+            frame = overload_first[STAGE_COUNT * antenna + stage];
+            if (frame >= 0 && frame <= frame_number) begin
+                event_ps = frame_accept_ps[frame] + (antenna + (latest ? stage_latest(stage) : stage_earliest(stage))) * clk_ps;
+                if (event_ps < result)
+                    result = event_ps;
+            end
+        end
+        return result;
+    endfunction
+
+    // Judge a STATUS read
+    task automatic judge_overload_read;
+        integer antenna;
+        longint done_ps;
+        longint earliest;
+        longint latest;
+        reg flag;
+        done_ps = now_ps();
+        for (antenna = 0; antenna < 8; antenna = antenna + 1) begin
+            flag = apb_result_data[16 + antenna];
+            earliest = overload_event_ps(antenna, 1'b0);
+            latest = overload_event_ps(antenna, 1'b1);
+            if (flag && (earliest == NEVER || done_ps <= earliest + hold_ps()))
+                fail($sformatf("antenna %0d reads 1 on frame %0d, before its first full-scale output can reach STATUS", antenna, frame_number));
+            else if (flag && overload_zero[antenna])
+                fail($sformatf("antenna %0d reads 1 on frame %0d, with no full-scale output since the last checkpoint", antenna, frame_number));
+            else if (!flag && !overload_cleared[antenna] && latest != NEVER && done_ps > latest + settle_ps())
+                fail($sformatf("antenna %0d still reads 0 on frame %0d, after its first full-scale output", antenna, frame_number));
+            else if (!flag && overload_continuous[antenna] && done_ps > overload_continuous_ps[antenna])
+                fail($sformatf("antenna %0d reads 0 on frame %0d, although its shifter is at full scale at least every third frame", antenna, frame_number));
+            if (flag && overload_seen_frame[antenna] < 0)
+                overload_seen_frame[antenna] = frame_number;
+        end
+    endtask
+
+    task automatic run_overload;
+        integer checkpoints;
+        integer index;
+        integer antenna;
+        integer stage;
+        integer gap;
+        integer polls;
+        longint frame;
+        longint first;
+        longint model_first;
+        reg [7:0] word;
+        reg [7:0] flags;
+        cycle_limit = 9 * overload_frames + 20000;
+        check_revision();
+        checkpoints = overload_expected[3];
+
+        // Find the antennas with a merged level
+        // I = Q = -32,768 gives -131,072 at phase 0, and such frames at most three apart are under 32 cycles
+        // apart, so their events merge into one level.
+        for (antenna = 0; antenna < 8; antenna = antenna + 1) begin
+            gap = 0;
+            first = -1;
+            overload_continuous[antenna] = 1'b1;
+            for (frame = 0; frame < overload_frames; frame = frame + 1) begin
+                if (overload_table[8 * frame + antenna] == MOST_NEGATIVE_PAIR) begin
+                    if (first < 0)
+                        first = frame;
+                    gap = 0;
+                end else begin
+                    gap = gap + 1;
+                    if (gap >= 3)
+                        overload_continuous[antenna] = 1'b0;
+                end
+            end
+            if (first != 0)
+                overload_continuous[antenna] = 1'b0;
+            if (overload_continuous[antenna] && overload_first[STAGE_COUNT * antenna] != 0)
+                fail($sformatf("antenna %0d is at full scale on frame 0 of the table, but the model's first shifter output is on frame %0d",
+                               antenna, overload_first[STAGE_COUNT * antenna]));
+            overload_seen_frame[antenna] = -1;
+        end
+        note($sformatf("antennas with a merged full-scale level: 0x%02h", overload_continuous));
+
+        // Configure every built channel
+        seq_offset = 1248;
+        freq0 = overload_expected[2];
+        freq1 = overload_expected[2];
+        configure();
+        if (frame_number < 0 || frame_number > request_frame - 20)
+            fail($sformatf("configuration taken on frame %0d, too late for the occasion start on frame %0d", frame_number, request_frame));
+        for (antenna = 0; antenna < 8; antenna = antenna + 1)
+            overload_continuous_ps[antenna] = frame_accept_ps[0] + (antenna + 15) * clk_ps + settle_ps();
+
+        // Poll, read and clear at checkpoints
+        polls = 0;
+        for (index = 0; index < checkpoints; index = index + 1) begin
+            frame = overload_expected[4 + index][23:0];
+            word = overload_expected[4 + index][31:24];
+            overload_zero = ~word;
+            while (frame_number < frame - 4) begin
+                apb_issue(1'b0, ADDR_STATUS, 32'd0, EXPECT_OKAY, 32'd0, 32'd0, "STATUS poll");
+                judge_overload_read();
+                polls = polls + 1;
+            end
+            wait_frame_start(frame, "checkpoint");
+            apb_issue(1'b0, ADDR_STATUS, 32'd0, EXPECT_OKAY, 32'd0, 32'd0, "STATUS at a checkpoint");
+            judge_overload_read();
+            flags = apb_result_data[23:16];
+            if (flags != word)
+                fail($sformatf("checkpoint on frame %0d: OVERLOAD 0x%02h, the model gives 0x%02h", frame, flags, word));
+            else
+                note($sformatf("checkpoint on frame %0d: OVERLOAD 0x%02h as the model gives, %0d reads since the last", frame, flags, polls));
+            if ((apb_result_data & STICKY) != 0 || (frame > request_frame + 10 && (apb_result_data & BUSY) == 0))
+                fail($sformatf("checkpoint on frame %0d: STATUS 0x%08h, expected BUSY and no sticky bit of 3:0", frame, apb_result_data));
+            clear_flags(8'hFF);
+            for (antenna = 0; antenna < 8; antenna = antenna + 1)
+                if (overload_event_ps(antenna, 1'b0) < now_ps())
+                    overload_cleared[antenna] = 1'b1;
+            polls = 0;
+        end
+
+        // Report first reads of 1
+        for (antenna = 0; antenna < 8; antenna = antenna + 1) begin
+            model_first = -1;
+            for (stage = STAGE_COUNT - 1; stage >= 0; stage = stage - 1)
+                if (overload_first[STAGE_COUNT * antenna + stage] >= 0
+                    && (model_first < 0 || overload_first[STAGE_COUNT * antenna + stage] <= model_first))
+                    model_first = overload_first[STAGE_COUNT * antenna + stage];
+            note($sformatf("antenna %0d: first read 1 on frame %0d, model's first full-scale output on frame %0d",
+                           antenna, overload_seen_frame[antenna], model_first));
+        end
+
+        // Close with the occasion still in capture
+        overload_zero = 8'd0;
+        expect_flags(overload_continuous, overload_continuous, "OVERLOAD after the last checkpoint");
+        expect_status(STICKY | BUSY, BUSY, "after the last checkpoint");
+        expect_counters(0, 0, "after the last checkpoint");
+    endtask
+
+    // Crossing of the flags
+    task automatic run_overload_crossing;
+        integer index;
+        integer trial;
+        integer group;
+        integer idle;
+        integer offset;
+        integer extra;
+        longint frame;
+        longint output_frame;
+        longint first_output;
+        longint event_ps;
+        longint first_ps;
+        longint last_ps;
+        longint reference_ps;
+        longint reference;
+        longint read_edge;
+        longint window;
+        longint repeat_cycles;
+        longint spacing;
+        longint frames_apart;
+        longint divisor;
+        longint remainder;
+        longint limit_ps;
+        longint fall_edge;
+        reg early;
+        reg late;
+        reg flag;
+        cycle_limit = 70000;
+        check_revision();
+        note("CTRL left at 0, so no channel is enabled and every channel runs at phase 0");
+        note($sformatf("clk period %0d ps, low %0d ps", clk_ps, clk_low_ps));
+
+        // Eight antennas in consecutive cycles
+        wait_frame_start(38, "consecutive events");
+        request_pulse(40, 8'hFF, 8);
+        wait_frame_start(40, "consecutive events");
+        first_ps = beat_time(0, 1, 8) + 15 * clk_ps;
+        last_ps = beat_time(0, 7, 8) + 15 * clk_ps;
+        status_at(edge_at(first_ps + hold_ps()), "STATUS before the events can reach it");
+        check_flags(8'hFE, 8'h00, "STATUS within 2 clk and 2 pclk periods of the first event");
+        read_edge = edge_after(last_ps + settle_ps());
+        status_at(read_edge, "STATUS after the events");
+        check_flags(8'hFF, 8'hFF, "events of all antennas in eight consecutive cycles");
+        clear_flags_at(read_edge + 2, 8'hFF, "clear");
+        status_at(read_edge + 4, "STATUS after the clear");
+        check_flags(8'hFE, 8'h00, "after clearing all antennas");
+        check_beat_time(7, 40, last_ps - 15 * clk_ps);
+        note("events of eight antennas in consecutive cycles checked");
+
+        // Overload, clear, overload again on one antenna
+        for (index = 0; index < 2; index = index + 1) begin
+            frame = 60 + 20 * index;
+            wait_frame_start(frame - 2, "antenna 6 event");
+            request_pulse(frame, 8'h40, 8);
+            wait_frame_start(frame, "antenna 6 event");
+            event_ps = beat_time(0, 6, 8) + 15 * clk_ps;
+            if (index == 1 && limit_ps > event_ps + hold_ps())
+                fail("the read after the clear of antenna 6 came too late to show the cleared bit");
+            read_edge = edge_after(event_ps + settle_ps());
+            status_at(read_edge, "STATUS after an event of antenna 6");
+            check_flags(8'hFE, 8'h40, index == 0 ? "first event of antenna 6" : "antenna 6 again after its clear");
+            clear_flags_at(read_edge + 2, 8'h40, "clear of antenna 6");
+            status_at(read_edge + 4, "STATUS after the clear");
+            check_flags(8'hFE, 8'h00, "antenna 6 cleared");
+            limit_ps = now_ps();
+        end
+        note("antenna 6 checked through an event, a clear and a second event 20 frames later");
+
+        // Merged events on one antenna
+        alternating_from[3] = 100;
+        alternating_to[3] = 140;
+        alternating = 8'h08;
+        wait_frame_start(108, "merged events");
+        expect_flags(8'hFE, 8'h08, "antenna 3 at full scale every other frame");
+        for (index = 0; index < 3; index = index + 1) begin
+            clear_flags(8'h08);
+            expect_flags(8'hFE, 8'h08, "clear while antenna 3's events merge into one level");
+            wait_frames(2);
+        end
+        wait_frame_start(138, "last merged event");
+        last_ps = beat_time(0, 3, 8) + 15 * clk_ps;
+        read_edge = edge_after(last_ps + 32 * clk_ps + settle_ps()) + 2;
+        clear_flags_at(read_edge, 8'h08, "clear after the merged level");
+        status_at(read_edge + 2, "STATUS after the clear");
+        check_flags(8'hFE, 8'h00, "antenna 3 cleared once its level has ended");
+        alternating = 8'h00;
+        note("antenna 3 checked through three clears during merged events and one after them");
+
+        // Clears around single events at one pclk phase
+        // Each event is a whole number of pclk periods after the first, so the bit's window falls on the same
+        // edges relative to every event. Two events locate the first edge that reads 1, and five more
+        // take a clear at each edge from two before it to two after it.
+        divisor = clk_ps;
+        remainder = PCLK_PS;
+        while (remainder != 0) begin
+            spacing = divisor % remainder;
+            divisor = remainder;
+            remainder = spacing;
+        end
+        repeat_cycles = PCLK_PS / divisor;
+        window = NEVER;
+        if (repeat_cycles > 20000) begin
+            fail($sformatf("clk period %0d ps meets pclk at one phase only every %0d cycles", clk_ps, repeat_cycles));
+        end else begin
+            spacing = repeat_cycles;
+            while (spacing < 900)
+                spacing = spacing + repeat_cycles;
+            frames_apart = spacing / 9;
+            extra = spacing % 9;
+            note($sformatf("clear window: events %0d cycles apart (%0d frames, one of them %0d cycles long)", spacing, frames_apart, 9 + extra));
+            for (index = 0; index < 7; index = index + 1) begin
+                frame = 200 + index * frames_apart;
+                wait_frame_start(frame - 3, "clear window event");
+                request_pulse(frame, 8'h20, 8);
+                event_ps = beat_time(3, 5, 8) + 15 * clk_ps;
+                if (index == 0)
+                    reference_ps = event_ps;
+                else if ((event_ps - reference_ps) % PCLK_PS != 0)
+                    fail($sformatf("event %0d of antenna 5 is %0d ps from the first, not a whole number of pclk periods", index, event_ps - reference_ps));
+                reference = edge_after(event_ps);
+                if (index < 6) begin
+                    extra_frame = frame + frames_apart / 2;
+                    extra_cycles = extra;
+                end
+                if (index < 2) begin
+                    // Read on every other edge, starting one edge later the second time
+                    for (read_edge = reference - 1 + index; read_edge <= reference + 9; read_edge = read_edge + 2) begin
+                        status_at(read_edge, "STATUS around an event of antenna 5");
+                        flag = apb_result_data[21];
+                        if (flag && edge_ps(read_edge) <= event_ps + hold_ps())
+                            fail($sformatf("antenna 5 reads 1 %0d ps after its event", edge_ps(read_edge) - event_ps));
+                        if (!flag && edge_ps(read_edge) > event_ps + settle_ps())
+                            fail($sformatf("antenna 5 still reads 0 %0d ps after its event", edge_ps(read_edge) - event_ps));
+                        if (flag && read_edge - reference < window)
+                            window = read_edge - reference;
+                    end
+                    if (index == 0) begin
+                        clear_flags_at(reference + 20, 8'h20, "clear of antenna 5");
+                        status_at(reference + 22, "STATUS after the clear");
+                        check_flags(8'h20, 8'h00, "antenna 5 cleared between the locating events");
+                    end else if (window == NEVER) begin
+                        fail("antenna 5 never read 1 after its events");
+                    end else begin
+                        note($sformatf("antenna 5 first reads 1 at the %0dth pclk edge after its event", window + 1));
+                    end
+                end else if (window != NEVER) begin
+                    offset = index - 4;
+                    clear_flags_at(reference + window + offset, 8'h20, "clear near an event of antenna 5");
+                    status_at(reference + window + offset + 2, "STATUS after the clear");
+                    early = apb_result_data[21];
+                    status_at(reference + window + offset + 12, "STATUS after the event");
+                    late = apb_result_data[21];
+                    if (early != late)
+                        fail($sformatf("clear %0d pclk cycles from the first read of 1: antenna 5 read %0d, then %0d", offset, early, late));
+                    else if (offset <= 0 && !late)
+                        fail($sformatf("clear %0d pclk cycles from the first read of 1 lost the event of antenna 5", offset));
+                    else if (offset >= 2 && late)
+                        fail($sformatf("clear %0d pclk cycles after the first read of 1 did not take", offset));
+                    else
+                        note($sformatf("clear %0d pclk cycles from the first read of 1: antenna 5 reads %0d", offset, late));
+                end
+                while (frame_number <= frame)
+                    @(frame_event);
+                check_beat_time(5, frame, event_ps - 15 * clk_ps);
+            end
+            extra_frame = -1;
+        end
+
+        // Shifter events of seven antennas against the HB2 output of antenna 0
+        // Antenna 0 holds a level that clamps HB2 on every output, each 129 to 595 edges after the beat that
+        // completes it. Over 16 trials, antennas 1 to 7 fire on every frame from 12 to 75 after that beat, with
+        // the idle cycle last and then after tag 3, so their events meet every edge of that range but those of
+        // antenna 0's own beats.
+        first_output = 1400 + ((94 - 1400 % 96) + 96) % 96;
+        for (trial = 0; trial < 32; trial = trial + 1) begin
+            output_frame = first_output + 96 * trial;
+            idle = (trial < 16) ? 8 : 4;
+            for (group = 0; group < 4; group = group + 1) begin
+                frame = output_frame + 12 + trial % 16 + 16 * group;
+                wait_frame_start(frame - 2, "events against the HB2 output");
+                request_pulse(frame, 8'hFE, idle);
+                wait_frame_start(frame, "events against the HB2 output");
+                last_ps = beat_time(0, 7, idle) + 15 * clk_ps;
+                read_edge = edge_after(last_ps + settle_ps());
+                status_at(read_edge, "STATUS after events of antennas 1 to 7");
+                check_flags(8'hFE, 8'hFE, $sformatf("antennas 1 to 7 on frame %0d, %0d frames after antenna 0's HB2 output",
+                                                    frame, frame - output_frame));
+                clear_flags_at(read_edge + 2, 8'hFE, "clear of antennas 1 to 7");
+                status_at(read_edge + 4, "STATUS after the clear");
+                check_flags(8'hFE, 8'h00, "antennas 1 to 7 cleared");
+                check_beat_time(7, frame, last_ps - 15 * clk_ps);
+            end
+            wait_frame_start(output_frame + 97, "HB2 flag of antenna 0");
+            limit_ps = now_ps() + clk_low_ps + (129 - 9) * clk_ps + hold_ps();
+            expect_flags(8'hFF, 8'h01, $sformatf("antenna 0's HB2 output on frame %0d", output_frame));
+            if (trial < 31) begin
+                clear_flags(8'h01);
+                expect_flags(8'h01, 8'h00, "antenna 0 cleared");
+                if (now_ps() > limit_ps)
+                    fail("the clear of antenna 0 came too late to show the cleared bit");
+            end
+            if (trial % 8 == 7)
+                note($sformatf("%0d trials of events against the HB2 output of antenna 0 checked", trial + 1));
+        end
+
+        // Reset the core alone
+        frame = output_frame + 110;
+        wait_frame_start(frame - 2, "event before the core reset");
+        request_pulse(frame, 8'h08, 8);
+        wait_frame_start(frame, "event before the core reset");
+        event_ps = beat_time(0, 3, 8) + 15 * clk_ps;
+        status_at(edge_after(event_ps + settle_ps()), "STATUS before the core reset");
+        check_flags(8'hFF, 8'h09, "before the core reset");
+        wait_frames(20);
+        level_antenna0 = 1'b0;
+        reset_antennas = 8'h20;
+        request_pulse(0, 8'h20, 8);
+        assert_core_reset(300, 3);
+        wait_pclk(10);
+        expect_status(CORE_RESET | STICKY, CORE_RESET, "STATUS during the core reset");
+        check_flags(8'hFF, 8'h09, "OVERLOAD during the core reset, with full-scale beats offered on antenna 5");
+        if (!release_pending)
+            fail("the core reset ended before the reads made during it");
+
+        // Read in the first pclk cycle after rst_n rises
+        while (release_pending)
+            @(negedge clk);
+        check_release = 1'b1;
+        expect_status(STICKY, 0, "first read after rst_n rises");
+        check_flags(8'hFF, 8'h09, "first read after rst_n rises");
+        first_ps = now_ps();
+
+        // Take the first event after the core reset
+        while (frame_number < 1)
+            @(frame_event);
+        check_beat_time(5, 0, beat_accept_ps[5]);
+        event_ps = beat_accept_ps[5] + 15 * clk_ps;
+        if (first_ps > event_ps + hold_ps())
+            fail("the first read after rst_n rises came after the first event could reach it");
+        status_at(edge_after(event_ps + settle_ps()), "STATUS after the first event after the core reset");
+        check_flags(8'hFF, 8'h29, "antenna 5 at full scale on the first processed frame");
+        reset_antennas = 8'h00;
+        note("OVERLOAD checked through the core reset and at the first processed frame");
+
+        // Reset the APB side alone
+        alternating_from[7] = 30;
+        alternating_to[7] = NEVER;
+        alternating = 8'h80;
+        wait_frame_start(38, "event before the APB reset");
+        request_pulse(40, 8'h40, 8);
+        wait_frame_start(40, "event before the APB reset");
+        event_ps = beat_time(0, 6, 8) + 15 * clk_ps;
+        status_at(edge_after(event_ps + settle_ps()), "STATUS before the APB reset");
+        check_flags(8'hFF, 8'hE9, "before the APB reset");
+        wait_frames(10);
+        @(posedge pclk);
+        presetn <= 1'b0;
+        fall_edge = edge_at(now_ps());
+        wait_frames(10);
+        frame = frame_number + 2;
+        request_pulse(frame, 8'h10, 8);
+        wait_frame_start(frame, "event during the APB reset");
+        event_ps = beat_time(0, 4, 8) + 15 * clk_ps;
+        while (edge_at(now_ps()) < fall_edge + 80)
+            @(posedge pclk);
+        if (event_ps + 32 * clk_ps + settle_ps() + PCLK_PS > now_ps())
+            fail("the event during the APB reset came too close to its end");
+
+        // Read in the first pclk cycle after presetn rises
+        presetn <= 1'b1;
+        apb_edge_time = $realtime;
+        expect_status(STICKY, 0, "first read after presetn rises");
+        check_flags(8'hFF, 8'h00, "first read after presetn rises, every bit still at its reset value");
+        note($sformatf("first read after presetn rises: %0d wait states, OVERLOAD 0x%02h", apb_result_waits, apb_result_data[23:16]));
+        expect_flags(8'hFF, 8'h80, "second read after presetn rises, antenna 7 at full scale every other frame");
+
+        // Set and clear after the APB reset
+        frame = frame_number + 4;
+        wait_frame_start(frame - 2, "event after the APB reset");
+        request_pulse(frame, 8'h40, 8);
+        wait_frame_start(frame, "event after the APB reset");
+        event_ps = beat_time(0, 6, 8) + 15 * clk_ps;
+        status_at(edge_after(event_ps + settle_ps()), "STATUS after an event following the APB reset");
+        check_flags(8'hFF, 8'hC0, "antenna 6 after the APB reset");
+        clear_flags(8'hFF);
+        expect_flags(8'hFF, 8'h80, "after clearing every antenna, antenna 7's level still seen");
+        note("OVERLOAD checked through the APB reset and a later event and clear");
+    endtask
+
+    // Core reset right after a restart off the CIC schedule
+    // The restart transient leaves CIC outputs near full scale in the HB1 even lines. The core reset must
+    // flush them, so the square wave after it must set no flag.
+    task automatic run_overload_reset;
+        cycle_limit = 9 * (RESTART_FRAME + RESET_AFTER_RESTART + 3100) + 5000;
+        check_revision();
+        seq_offset = 1248;
+        freq0 = 0;
+        freq1 = 0;
+        configure();
+        if (frame_number < 0 || frame_number > RESTART_FRAME - 20)
+            fail($sformatf("configuration taken on frame %0d, too late for the occasion start on frame %0d", frame_number, RESTART_FRAME));
+        request_frame = RESTART_FRAME;
+        note($sformatf("every antenna at I = %0d, occasion start on frame %0d", RESTART_LEVEL, RESTART_FRAME));
+
+        // Confirm the restart
+        wait_frame_start(RESTART_FRAME + 10, "restart");
+        request_frame = -1;
+        expect_status(BUSY, BUSY, "occasion off the CIC schedule accepted");
+
+        // Reset the core between the fourth and fifth CIC outputs after the restart
+        wait_frame_start(RESTART_FRAME + RESET_AFTER_RESTART, "core reset after the restart");
+        square_wave = 1'b1;
+        assert_core_reset(80, 0);
+        wait_core_release();
+        note($sformatf("core reset %0d frames after the restart, square wave of %0d frames at %0d from now on",
+                       RESET_AFTER_RESTART, 2 * SQUARE_HALF, SQUARE_LEVEL));
+
+        // Clear what came before the reset
+        wait_frame_start(300, "clear after the core reset");
+        clear_flags(8'hFF);
+        expect_flags(8'hFF, 8'h00, "OVERLOAD cleared after the core reset");
+
+        // Read after the last HB2 output that old line content could reach
+        wait_frame_start(3100, "read after the square wave");
+        expect_flags(8'hFF, 8'h00, "OVERLOAD after a core reset, with the square wave below full scale at every stage");
+        note("OVERLOAD checked after a core reset that followed a restart transient");
+    endtask
+
     // Main sequence
     initial begin
+        integer index;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         note($sformatf("run %s", test_name));
-        $readmemh("tests/cases/prach_table.hex", prach_table);
-        $readmemh("tests/cases/cos_table.hex", cos_table);
+        note($sformatf("case files from %s", case_file("")));
+        $readmemh(case_file("prach_table.hex"), prach_table);
+        $readmemh(case_file("cos_table.hex"), cos_table);
         if (cos_table[0] != 16'd16384 || cos_table[QUARTER_TURN] != 16'd0)
             fail("cos_table.hex does not hold the expected table");
-        $readmemh("tests/cases/boundary_table.hex", boundary_table);
+        $readmemh(case_file("boundary_table.hex"), boundary_table);
         select_case(test_name == "backpressure" ? "fullscale" : "workload");
         load_expected(test_name == "backpressure" ? "fullscale" : "workload");
+        load_occasion_overload(test_name == "backpressure" ? "fullscale" : "workload");
+        for (index = 0; index < 8; index = index + 1) begin
+            alternating_from[index] = 0;
+            alternating_to[index] = 0;
+            beat_accept_ps[index] = -1;
+            beat_accept_frame[index] = -1;
+        end
+
+        // Sources that start on the first processed frame after the reset
+        if (test_name == "overload") begin
+            load_overload_case();
+            source_mode = SOURCE_TABLE;
+        end else if (test_name == "overload_crossing") begin
+            source_mode = SOURCE_PULSES;
+            level_antenna0 = 1'b1;
+        end else if (test_name == "overload_reset") begin
+            source_mode = SOURCE_RESTART;
+        end
 
         if (test_name == "occasions") begin
             run_occasions();
@@ -1373,6 +2241,12 @@ module prach_tb;
                 run_framing();
             else if (test_name == "config")
                 run_config();
+            else if (test_name == "overload")
+                run_overload();
+            else if (test_name == "overload_crossing")
+                run_overload_crossing();
+            else if (test_name == "overload_reset")
+                run_overload_reset();
             else
                 fail({"unknown test ", test_name});
         end
