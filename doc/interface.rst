@@ -6,7 +6,9 @@ The block takes samples on an AXI4-Stream slave at the west edge, sends
 spectra on an AXI4-Stream master at the south edge, and is configured over
 APB3. Both streams and everything behind them run on ``clk``. The APB slave
 runs on ``pclk``, which is asynchronous to ``clk``. ``rst_n`` is the ARESETn of
-both streams, and ``presetn`` resets the APB slave.
+both streams, and ``presetn`` resets the APB slave. Functional use needs
+``clk`` at 1105.92 MHz and ``pclk`` at 100 MHz; the cycle figures and the
+outcomes of the crossings are given for these periods.
 
 
 Ports
@@ -71,7 +73,8 @@ to the next. A normal frame is nine cycles with eight beats, tags 0 to 7 in
 ascending order, and one idle cycle. The idle cycle may fall anywhere, beats
 may have gaps, and a frame longer than nine cycles is legal. A processed tag-0
 beat starts a frame, and only processed beats reach the shifters. An antenna
-whose beat is missing from a frame keeps its filter state for that frame.
+whose beat is missing from a frame keeps its filter state for that frame,
+and if that frame is a CIC dump frame, its stages complete no output in it.
 
 After a core reset the input is unaligned, and the first tag-0 beat aligns it.
 The input unit checks each accepted beat:
@@ -159,8 +162,11 @@ the beat is accepted. A core reset is the only exception, and
 ``m_axis_tvalid`` then falls with the fourth ``clk`` edge that samples
 ``rst_n`` low. Every ``m_axis`` output comes straight from a register of a
 four-entry skid buffer, and ``m_axis_tready`` only steers the loads of those
-registers, so no output depends on ``m_axis_tready`` within a cycle. The
-block sends at most one beat every two cycles.
+registers, so no output depends on ``m_axis_tready`` within a cycle.
+Without backpressure a spectrum takes 840 cycles, one beat every two cycles
+on average, but two beats can come in consecutive cycles (the last beat of a
+spectrum, and the held beats after a stall), so the packer must follow
+``m_axis_tready``.
 
 Backpressure does not stall the sample stream. It lengthens the drain of the
 occasion, and if the occasion still holds the buffers at the next occasion's
@@ -212,7 +218,7 @@ Bit    Name         Kind    Set when
 8      CFG_VALID    live    the core holds a configuration sent since its last reset
 9      CORE_RESET   live    the core is in reset
 10     BUSY         live    an occasion is in capture, transform or output
-11     CFG_PENDING  live    a configuration write has not yet been taken by the core
+11     CFG_PENDING  live    a configuration transfer, after a write or on the core's request after a core reset, has not yet been taken by the core
 16+a   OVERLOAD     sticky  a stage output of antenna a (0 to 7) stood at full scale
 =====  ===========  ======  ===================================================================
 
@@ -240,8 +246,8 @@ HB2      decimation count 95                129 to 595
 =======  =================================  ==================
 
 The ranges were measured on the released RTL with frames of 9, 10 and
-12 cycles and every beat present. The shifter's figure is fixed by its
-pipeline.
+12 cycles and every beat present. For other frames, and with beats missing,
+the delay is not specified. The shifter's figure is fixed by its pipeline.
 
 The bit then reads 1 in every STATUS read that completes at a ``pclk`` edge
 more than 2 ``clk`` periods plus 4 ``pclk`` periods after the event
@@ -264,6 +270,9 @@ effect:
 * a write to FREQ0 or FREQ1 of 196,608 or more
 * a read of OCC_COUNT or DROP_COUNT while CORE_RESET is set, or one in flight
   when the core reset arrives
+
+In the two value checks, the value is the whole 32-bit write data, so a set
+bit above the field is an error.
 
 A read that ends with ``pslverr`` returns 0.
 

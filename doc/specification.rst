@@ -209,6 +209,14 @@ sample that enters the unit meanwhile. The coefficients are Q1.17 and each set s
     u[i] = sat20(round_17(sum over t = 0..10 of h1[t] * v[2i + 1 - t]))     when j = 2i + 1
     y[m] = sat18(round_18(sum over t = 0..42 of h2[t] * u[2m + 1 - t]))     when i = 2m + 1
 
+Each unit keeps two delay lines per antenna and fills them by the input's
+phase: a CIC output of count 47 or 95 enters HB1's odd line and the others
+its even line, and an HB1 output of count 95 enters HB2's odd line and the
+others its even line. Each odd input completes one output from the odd line,
+newest on tap 0, and the centre tap takes the third (HB1) or eleventh (HB2)
+newest even input. The lines keep this order across a restart and a missing
+input, so two inputs of one phase can follow each other.
+
 HB1 is a least-squares halfband design and HB2 a reweighted least-squares
 design towards equiripple, both quantized to Q1.17 with the centre tap at
 65,536. Over the 839 subcarriers (plus or minus 525 kHz) the chain droops by
@@ -376,8 +384,8 @@ each part to 16 bits::
 
 Spectra leave in the order channel, then antenna 0 to 7, for the occasion's
 enabled channels only, with ``k`` ascending within each. Two bins are packed
-per 64-bit beat, which gives 420 beats per spectrum and one beat at most every
-two cycles. The beat layout, TUSER and the backpressure rules are given in the
+per 64-bit beat, which gives 420 beats per spectrum and one beat every two
+cycles on average. The beat layout, TUSER and the backpressure rules are given in the
 interface specification.
 
 Beats pass a four-entry skid buffer, and a beat's first bin is read only when
@@ -446,7 +454,9 @@ Drain
 -----
 
 Without backpressure an occasion drains in the cycles below, which do not
-depend on SEQ_OFFSET.
+depend on SEQ_OFFSET. The figures are for nine-cycle frames with the idle
+cycle last; an idle cycle ahead of antenna 7 makes the drain one cycle
+shorter.
 
 ==============================================  ========  ========
 Term                                            NCH = 1   NCH = 2
@@ -582,7 +592,8 @@ answers by sending its whole configuration. Later configuration writes are
 sent the same way, and a write made while a transfer is in flight is sent
 after it. The core takes each transfer into its pending configuration, which
 becomes active at the next occasion start. The CFG_PENDING status bit is set
-from the write until the core has taken the transfer.
+from the write, or from the core's request, until the core has taken the
+transfer.
 
 OCC_COUNT and DROP_COUNT are kept in the core, so that events nine cycles
 apart are counted separately. A read sends a request to the core, which copies the count
@@ -624,8 +635,9 @@ clk      clk     904.2 ps            10 ns               everything but the APB 
 pclk     pclk    10 ns               10 ns               APB slave and its crossing halves
 =======  ======  ==================  ==================  ===============================
 
-The two clocks are asynchronous. Uncertainty is 27 ps for setup and 8 ps for
-hold in both modes. Setup is signed off at the slow corner and hold at the
+The two clocks are asynchronous. Functional use needs both clocks at these
+periods; the cycle figures and the outcomes of the crossings are given for
+them. Uncertainty is 27 ps for setup and 8 ps for hold in both modes. Setup is signed off at the slow corner and hold at the
 slow and fast corners. The port budgets count from the mean clock arrival at
 the port registers, as the integration notes explain.
 
