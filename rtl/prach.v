@@ -106,6 +106,7 @@ module prach #(
     wire [NCH-1:0]    dec_valid;
     wire [3*NCH-1:0]  dec_antenna;
     wire [11*NCH-1:0] dec_index;
+    wire [NCH-1:0]    dec_schedule;
     wire [18*NCH-1:0] dec_i;
     wire [18*NCH-1:0] dec_q;
     wire [8*NCH-1:0]  dec_overload;
@@ -156,6 +157,7 @@ module prach #(
                 .dec_valid         (dec_valid[channel]),
                 .dec_antenna       (dec_antenna[3*channel +: 3]),
                 .dec_index         (dec_index[11*channel +: 11]),
+                .dec_schedule      (dec_schedule[channel]),
                 .dec_i             (dec_i[18*channel +: 18]),
                 .dec_q             (dec_q[18*channel +: 18]),
                 .overload          (dec_overload[8*channel +: 8])
@@ -188,6 +190,7 @@ module prach #(
         .dec_valid          (dec_valid),
         .dec_antenna        (dec_antenna),
         .dec_index          (dec_index),
+        .dec_schedule       (dec_schedule),
         .dec_i              (dec_i),
         .dec_q              (dec_q),
         .cap_buf_enable     (cap_buf_enable),
@@ -301,6 +304,8 @@ module prach #(
     );
 
     // Send the spectra
+    wire output_tvalid;
+
     prach_output u_output (
         .clk              (clk),
         .rst_n            (rst_n_output),
@@ -310,13 +315,19 @@ module prach #(
         .out_buf_enable   (out_buf_enable),
         .out_buf_address  (out_buf_address),
         .buf_read_data    (buf_read_data),
-        .m_axis_tvalid    (m_axis_tvalid),
+        .m_axis_tvalid    (output_tvalid),
         .m_axis_tready    (m_axis_tready),
         .m_axis_tdata     (m_axis_tdata),
         .m_axis_tkeep     (m_axis_tkeep),
         .m_axis_tlast     (m_axis_tlast),
         .m_axis_tuser     (m_axis_tuser)
     );
+
+    // Drive tvalid low from the rst_n pin itself
+    // The skid buffer's valid flops clear only when the synchronized reset
+    // reaches them, three edges after rst_n falls, and the scan flops have no
+    // asynchronous clear. Scan shift holds rst_n high, so the gate is open there.
+    assign m_axis_tvalid = output_tvalid & rst_n;
 
     // Cross the configuration
     localparam CONFIG_WIDTH = NCH + 11 + 18 * NCH;

@@ -16,6 +16,7 @@ module prach_capture #(
     input  wire [NCH-1:0]    dec_valid,
     input  wire [3*NCH-1:0]  dec_antenna,
     input  wire [11*NCH-1:0] dec_index,
+    input  wire [NCH-1:0]    dec_schedule,
     input  wire [18*NCH-1:0] dec_i,
     input  wire [18*NCH-1:0] dec_q,
 
@@ -31,16 +32,17 @@ module prach_capture #(
     reg  [11*NCH-1:0] write_address_q;
     reg  [36*NCH-1:0] write_data_q;
 
-    // Mark the cycle after capture_start
-    // An output that leaves the decimator in the cycle of capture_start comes
-    // before the occasion, so it is dropped when it reaches the capture register.
-    reg start_q;
+    // Toggle the occasion's schedule tag with each accepted start
+    // Every start restarts the decimators, whose own tag toggles when the
+    // restart reaches them, so the two tags agree on every output of the
+    // occasion's schedule.
+    reg schedule_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            start_q <= 1'b0;
-        end else begin
-            start_q <= capture_start;
+            schedule_q <= 1'b0;
+        end else if (capture_start) begin
+            schedule_q <= !schedule_q;
         end
     end
 
@@ -52,7 +54,8 @@ module prach_capture #(
             // Register the decimator output on its way to the array
             reg        dec_valid_q;
             reg [2:0]  dec_antenna_q;
-            reg [10:0] dec_index_q;
+            reg        dec_late_q;
+            reg        dec_schedule_q;
             reg [17:0] dec_i_q;
             reg [17:0] dec_q_q;
 
@@ -65,10 +68,11 @@ module prach_capture #(
             end
 
             always @(posedge clk) begin
-                dec_antenna_q <= dec_antenna[3*channel +: 3];
-                dec_index_q   <= dec_index[11*channel +: 11];
-                dec_i_q       <= dec_i[18*channel +: 18];
-                dec_q_q       <= dec_q[18*channel +: 18];
+                dec_antenna_q  <= dec_antenna[3*channel +: 3];
+                dec_late_q     <= dec_index[11*channel +: 11] >= first_index;
+                dec_schedule_q <= dec_schedule[channel];
+                dec_i_q        <= dec_i[18*channel +: 18];
+                dec_q_q        <= dec_q[18*channel +: 18];
             end
 
             // Count the stored sample s per antenna here, because dec_index
@@ -77,12 +81,15 @@ module prach_capture #(
             reg [7:0] finished_q;
             reg [9:0] sample_q [0:7];
 
+            // Start an antenna at its first output of the schedule from m0 on,
+            // then store each output of the schedule that follows.
             wire [2:0]  antenna  = dec_antenna_q;
+            wire        own      = dec_schedule_q == schedule_q;
             wire        running  = running_q[antenna];
             wire [9:0]  sample   = running ? sample_q[antenna] : 10'd0;
-            wire        starting = !finished_q[antenna] && dec_index_q == first_index;
+            wire        starting = !finished_q[antenna] && dec_late_q;
 
-            assign hit[channel] = dec_valid_q && !start_q && capture_enable[channel] && (running || starting);
+            assign hit[channel] = dec_valid_q && own && capture_enable[channel] && (running || starting);
 
             // Advance the antenna's counter
             always @(posedge clk) begin

@@ -21,13 +21,29 @@ module prach_cdc_counter (
     );
 
     // Hold both counters for one request
+    // A core reset clears acknowledge_q while the APB half may still see the
+    // acknowledge, so after a reset no request is served until request_sync
+    // has been seen low. The APB half drops its request when it sees the core
+    // reset and raises the next only once its acknowledge is low, so counts_q
+    // never changes while that acknowledge is set.
     reg        acknowledge_q;
+    reg        request_idle_q;
     reg [31:0] counts_q;
+
+    wire load = request_sync && !acknowledge_q && request_idle_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            request_idle_q <= 1'b0;
+        end else if (!request_sync) begin
+            request_idle_q <= 1'b1;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             acknowledge_q <= 1'b0;
-        end else if (request_sync && !acknowledge_q) begin
+        end else if (load) begin
             acknowledge_q <= 1'b1;
         end else if (!request_sync && acknowledge_q) begin
             acknowledge_q <= 1'b0;
@@ -35,7 +51,7 @@ module prach_cdc_counter (
     end
 
     always @(posedge clk) begin
-        if (request_sync && !acknowledge_q) begin
+        if (load) begin
             counts_q <= {drop_count, occ_count};
         end
     end

@@ -9,13 +9,13 @@ module prach_cic (
     input  wire [17:0] in_i,
     input  wire [17:0] in_q,
     input  wire        in_dump,
-    input  wire [1:0]  in_tag,
+    input  wire [2:0]  in_tag,
 
     output reg         out_valid,
     output reg  [2:0]  out_antenna,
     output reg  [19:0] out_i,
     output reg  [19:0] out_q,
-    output reg  [1:0]  out_tag
+    output reg  [2:0]  out_tag
 );
 
     localparam W = 37;
@@ -27,7 +27,7 @@ module prach_cic (
     // read. The antenna travels as a one-hot select, zero when there is no beat.
     reg [7:0] stage_select [1:4];
     reg       stage_dump   [1:4];
-    reg [1:0] stage_tag    [1:4];
+    reg [2:0] stage_tag    [1:4];
 
     integer n;
 
@@ -36,7 +36,7 @@ module prach_cic (
             for (n = 1; n <= 4; n = n + 1) begin
                 stage_select[n] <= 8'd0;
                 stage_dump[n]   <= 1'b0;
-                stage_tag[n]    <= 2'd0;
+                stage_tag[n]    <= 3'd0;
             end
         end else begin
             stage_select[1] <= in_select;
@@ -133,12 +133,13 @@ module prach_cic (
     reg [7:0] pending;
     reg [7:0] pending_odd1;
     reg [7:0] pending_odd2;
+    reg [7:0] pending_schedule;
     reg       loading;
     reg       active;
     reg [1:0] step;
     reg [7:0] job_select;
     reg [2:0] job_antenna;
-    reg [1:0] job_tag;
+    reg [2:0] job_tag;
     reg       done;
 
     wire       last_step     = step == 2'd3;
@@ -149,22 +150,24 @@ module prach_cic (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            pending      <= 8'd0;
-            pending_odd1 <= 8'd0;
-            pending_odd2 <= 8'd0;
-            loading      <= 1'b0;
-            active       <= 1'b0;
-            step         <= 2'd0;
-            job_select   <= 8'd0;
-            job_antenna  <= 3'd0;
-            job_tag      <= 2'd0;
-            done         <= 1'b0;
+            pending          <= 8'd0;
+            pending_odd1     <= 8'd0;
+            pending_odd2     <= 8'd0;
+            pending_schedule <= 8'd0;
+            loading          <= 1'b0;
+            active           <= 1'b0;
+            step             <= 2'd0;
+            job_select       <= 8'd0;
+            job_antenna      <= 3'd0;
+            job_tag          <= 3'd0;
+            done             <= 1'b0;
         end else begin
-            pending      <= (pending | write_dump) & ~clear_pending;
-            pending_odd1 <= stage_tag[4][0] ? (pending_odd1 | write_dump) : (pending_odd1 & ~write_dump);
-            pending_odd2 <= stage_tag[4][1] ? (pending_odd2 | write_dump) : (pending_odd2 & ~write_dump);
-            loading      <= start;
-            done         <= active & last_step;
+            pending          <= (pending | write_dump) & ~clear_pending;
+            pending_odd1     <= stage_tag[4][0] ? (pending_odd1 | write_dump) : (pending_odd1 & ~write_dump);
+            pending_odd2     <= stage_tag[4][1] ? (pending_odd2 | write_dump) : (pending_odd2 & ~write_dump);
+            pending_schedule <= stage_tag[4][2] ? (pending_schedule | write_dump) : (pending_schedule & ~write_dump);
+            loading          <= start;
+            done             <= active & last_step;
             if (loading) begin
                 active <= 1'b1;
                 step   <= 2'd0;
@@ -175,7 +178,7 @@ module prach_cic (
             if (start) begin
                 job_select  <= 8'd1 << first_pending;
                 job_antenna <= first_pending;
-                job_tag     <= {pending_odd2[first_pending], pending_odd1[first_pending]};
+                job_tag     <= {pending_schedule[first_pending], pending_odd2[first_pending], pending_odd1[first_pending]};
             end
         end
     end

@@ -17,6 +17,7 @@ module prach_decimator #(
     output wire        dec_valid,
     output wire [2:0]  dec_antenna,
     output wire [10:0] dec_index,
+    output wire        dec_schedule,
     output wire [17:0] dec_i,
     output wire [17:0] dec_q,
 
@@ -50,6 +51,20 @@ module prach_decimator #(
         end
     end
 
+    // Toggle the schedule tag at each restart
+    // The tag travels with the beat to the output that it completes, so an
+    // output of the previous schedule that leaves after a restart still
+    // carries the previous tag.
+    reg  schedule;
+    wire schedule_now = (frame_beat & shift_restart) ? ~schedule : schedule;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            schedule <= 1'b0;
+        else
+            schedule <= schedule_now;
+    end
+
     // Mark the beats that dump the CIC and feed each halfband phase
     wire dump    = (count_now == 7'd23) | (count_now == 7'd47) | (count_now == 7'd71) | (count_now == 7'd95);
     wire hb1_odd = (count_now == 7'd47) | (count_now == 7'd95);
@@ -58,7 +73,7 @@ module prach_decimator #(
     // Register the beat, forced to zero while reset is asserted
     reg [7:0]  beat_select;
     reg        beat_dump;
-    reg [1:0]  beat_tag;
+    reg [2:0]  beat_tag;
     reg [17:0] beat_i;
     reg [17:0] beat_q;
 
@@ -66,13 +81,13 @@ module prach_decimator #(
         if (!rst_n) begin
             beat_select  <= 8'd0;
             beat_dump    <= 1'b0;
-            beat_tag     <= 2'd0;
+            beat_tag     <= 3'd0;
             beat_i       <= 18'd0;
             beat_q       <= 18'd0;
         end else begin
             beat_select  <= shift_valid ? (8'd1 << shift_antenna) : 8'd0;
             beat_dump    <= dump;
-            beat_tag     <= {hb2_odd, hb1_odd};
+            beat_tag     <= {schedule_now, hb2_odd, hb1_odd};
             beat_i       <= shift_i;
             beat_q       <= shift_q;
         end
@@ -83,7 +98,7 @@ module prach_decimator #(
     wire [2:0]  cic_antenna;
     wire [19:0] cic_i;
     wire [19:0] cic_q;
-    wire [1:0]  cic_tag;
+    wire [2:0]  cic_tag;
 
     prach_cic u_cic (
         .clk         (clk),
@@ -105,9 +120,10 @@ module prach_decimator #(
     wire [2:0]  hb1_antenna;
     wire [19:0] hb1_i;
     wire [19:0] hb1_q;
-    wire        hb1_tag;
+    wire [1:0]  hb1_tag;
 
     prach_halfband #(
+        .TAG_WIDTH    (2),
         .LENGTH       (6),
         .EVEN_LENGTH  (3),
         .COEFFICIENTS ({17'sd1235, -17'sd7550, 17'sd39083, 17'sd39083, -17'sd7550, 17'sd1235}),
@@ -122,7 +138,7 @@ module prach_decimator #(
         .in_i        (cic_i),
         .in_q        (cic_q),
         .in_odd      (cic_tag[0]),
-        .in_tag      (cic_tag[1]),
+        .in_tag      (cic_tag[2:1]),
         .out_valid   (hb1_valid),
         .out_antenna (hb1_antenna),
         .out_i       (hb1_i),
@@ -137,6 +153,7 @@ module prach_decimator #(
     wire        hb2_tag;
 
     prach_halfband #(
+        .TAG_WIDTH    (1),
         .LENGTH       (22),
         .EVEN_LENGTH  (11),
         .COEFFICIENTS ({17'sd78, -17'sd179, 17'sd370, -17'sd678, 17'sd1151, -17'sd1855,
@@ -153,8 +170,8 @@ module prach_decimator #(
         .in_antenna  (hb1_antenna),
         .in_i        (hb1_i),
         .in_q        (hb1_q),
-        .in_odd      (hb1_tag),
-        .in_tag      (1'b0),
+        .in_odd      (hb1_tag[0]),
+        .in_tag      (hb1_tag[1]),
         .out_valid   (hb2_valid),
         .out_antenna (hb2_antenna),
         .out_i       (hb2_i),
@@ -219,6 +236,7 @@ module prach_decimator #(
             reg        offset_valid;
             reg [2:0]  offset_antenna;
             reg [10:0] offset_index;
+            reg        offset_schedule;
             reg [17:0] offset_i;
             reg [17:0] offset_q;
 
@@ -230,23 +248,26 @@ module prach_decimator #(
             end
 
             always @(posedge clk) begin
-                offset_antenna <= hb2_antenna;
-                offset_index   <= output_index;
-                offset_i       <= hb2_i;
-                offset_q       <= hb2_q;
+                offset_antenna  <= hb2_antenna;
+                offset_index    <= output_index;
+                offset_schedule <= hb2_tag;
+                offset_i        <= hb2_i;
+                offset_q        <= hb2_q;
             end
 
-            assign dec_valid   = offset_valid;
-            assign dec_antenna = offset_antenna;
-            assign dec_index   = offset_index;
-            assign dec_i       = offset_i;
-            assign dec_q       = offset_q;
+            assign dec_valid     = offset_valid;
+            assign dec_antenna   = offset_antenna;
+            assign dec_index     = offset_index;
+            assign dec_schedule  = offset_schedule;
+            assign dec_i         = offset_i;
+            assign dec_q         = offset_q;
         end else begin : g_direct
-            assign dec_valid   = hb2_valid;
-            assign dec_antenna = hb2_antenna;
-            assign dec_index   = output_index;
-            assign dec_i       = hb2_i;
-            assign dec_q       = hb2_q;
+            assign dec_valid     = hb2_valid;
+            assign dec_antenna   = hb2_antenna;
+            assign dec_index     = output_index;
+            assign dec_schedule  = hb2_tag;
+            assign dec_i         = hb2_i;
+            assign dec_q         = hb2_q;
         end
     endgenerate
 

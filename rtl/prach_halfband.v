@@ -1,6 +1,7 @@
 // Halfband decimator by 2, serial multiply-accumulate
 
 module prach_halfband #(
+    parameter                 TAG_WIDTH    = 1,
     parameter                 LENGTH       = 6,
     parameter                 EVEN_LENGTH  = 3,
     parameter [LENGTH*17-1:0] COEFFICIENTS = {LENGTH{17'd0}},
@@ -16,13 +17,13 @@ module prach_halfband #(
     input  wire [19:0]          in_i,
     input  wire [19:0]          in_q,
     input  wire                 in_odd,
-    input  wire                 in_tag,
+    input  wire [TAG_WIDTH-1:0] in_tag,
 
     output reg                  out_valid,
     output reg  [2:0]           out_antenna,
     output reg  [OUT_WIDTH-1:0] out_i,
     output reg  [OUT_WIDTH-1:0] out_q,
-    output reg                  out_tag
+    output reg  [TAG_WIDTH-1:0] out_tag
 );
 
     localparam AW = 38;
@@ -41,13 +42,13 @@ module prach_halfband #(
     // A job must start before its antenna's next even sample arrives, since
     // it reads the tail of the even line. With 9-cycle frames the last HB2
     // job of a round starts about 90 cycles ahead of that sample.
-    reg [7:0] pending;
-    reg [7:0] pending_tag;
-    reg       active;
-    reg [4:0] tap_index;
-    reg [1:0] digit;
-    reg [2:0] job_antenna;
-    reg       job_tag;
+    reg [7:0]             pending;
+    reg [8*TAG_WIDTH-1:0] pending_tag;
+    reg                   active;
+    reg [4:0]             tap_index;
+    reg [1:0]             digit;
+    reg [2:0]             job_antenna;
+    reg [TAG_WIDTH-1:0]   job_tag;
 
     // Hold the job for a cycle while a new odd sample enters its line,
     // because every odd line shares one input, the sample or the job's tail.
@@ -59,24 +60,37 @@ module prach_halfband #(
     wire       last_step     = last_digit & (tap_index == LENGTH - 1);
     wire [7:0] clear_pending = start ? (8'd1 << first_pending) : 8'd0;
 
+    // Keep one bit of each tag per antenna, written with the odd sample
+    wire [8*TAG_WIDTH-1:0] insert_tag;
+    wire [TAG_WIDTH-1:0]   first_tag;
+
+    genvar t;
+
+    generate
+        for (t = 0; t < TAG_WIDTH; t = t + 1) begin : g_tag
+            assign insert_tag[8*t +: 8] = in_tag[t] ? insert_odd : 8'd0;
+            assign first_tag[t]         = pending_tag[8*t + first_pending];
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (!rst_n) begin
             pending     <= 8'd0;
-            pending_tag <= 8'd0;
+            pending_tag <= {8*TAG_WIDTH{1'b0}};
             active      <= 1'b0;
             tap_index   <= 5'd0;
             digit       <= 2'd0;
             job_antenna <= 3'd0;
-            job_tag     <= 1'b0;
+            job_tag     <= {TAG_WIDTH{1'b0}};
         end else begin
             pending     <= (pending | insert_odd) & ~clear_pending;
-            pending_tag <= in_tag ? (pending_tag | insert_odd) : (pending_tag & ~insert_odd);
+            pending_tag <= (pending_tag & ~{TAG_WIDTH{insert_odd}}) | insert_tag;
             if (start) begin
                 active      <= 1'b1;
                 tap_index   <= 5'd0;
                 digit       <= 2'd0;
                 job_antenna <= first_pending;
-                job_tag     <= pending_tag[first_pending];
+                job_tag     <= first_tag;
             end else if (advance) begin
                 active <= ~last_step;
                 digit  <= last_digit ? 2'd0 : digit + 2'd1;
@@ -217,12 +231,12 @@ module prach_halfband #(
     end
 
     // Track the steps through the pipeline
-    reg [2:0] tap_antenna;
-    reg [2:0] product_antenna;
-    reg [2:0] total_antenna;
-    reg       tap_tag;
-    reg       product_tag;
-    reg       total_tag;
+    reg [2:0]           tap_antenna;
+    reg [2:0]           product_antenna;
+    reg [2:0]           total_antenna;
+    reg [TAG_WIDTH-1:0] tap_tag;
+    reg [TAG_WIDTH-1:0] product_tag;
+    reg [TAG_WIDTH-1:0] total_tag;
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -17,6 +17,7 @@ module prach_capture_tb;
     reg  [11*NCH-1:0] dec_index   = {11*NCH{1'b0}};
     reg  [18*NCH-1:0] dec_i       = {18*NCH{1'b0}};
     reg  [18*NCH-1:0] dec_q       = {18*NCH{1'b0}};
+    reg  [NCH-1:0]    dec_schedule = {NCH{1'b0}};
 
     reg               in_frame_start = 1'b0;
     reg               in_occ_request = 1'b0;
@@ -59,6 +60,7 @@ module prach_capture_tb;
         .dec_valid          (dec_valid),
         .dec_antenna        (dec_antenna),
         .dec_index          (dec_index),
+        .dec_schedule       (dec_schedule),
         .dec_i              (dec_i),
         .dec_q              (dec_q),
         .cap_buf_enable     (cap_buf_enable),
@@ -144,6 +146,15 @@ module prach_capture_tb;
         end
         if (fft_start) begin
             fft_started = 1'b1;
+        end
+    end
+
+    // Toggle the schedule tag with each restart, as the decimators do
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            dec_schedule <= {NCH{1'b0}};
+        end else if (capture_start) begin
+            dec_schedule <= ~dec_schedule;
         end
     end
 
