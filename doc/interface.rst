@@ -155,12 +155,14 @@ Backpressure
 The packer may hold ``m_axis_tready`` low for any number of cycles, in any
 pattern. Once ``m_axis_tvalid`` is high it stays high, and ``m_axis_tdata``,
 ``m_axis_tkeep``, ``m_axis_tlast`` and ``m_axis_tuser`` stay unchanged, until
-the beat is accepted. A core reset is the only exception, and
-``m_axis_tvalid`` then falls with the fourth ``clk`` edge that samples
-``rst_n`` low. Every ``m_axis`` output comes straight from a register of a
-four-entry skid buffer, and ``m_axis_tready`` only steers the loads of those
-registers, so no output depends on ``m_axis_tready`` within a cycle. The
-block sends at most one beat every two cycles.
+the beat is accepted. A core reset is the only exception. ``m_axis_tvalid``
+is the skid buffer's entry-0 valid flag gated by ``rst_n`` itself, so it is
+low at every ``clk`` edge that samples ``rst_n`` low, as AXI4-Stream requires
+during reset. The valid flags clear with the fourth such edge. The other
+``m_axis`` outputs come straight from registers of the four-entry skid buffer,
+and ``m_axis_tready`` only steers the loads of those registers, so no output
+depends on ``m_axis_tready`` within a cycle. The block sends at most one beat
+every two cycles.
 
 Backpressure does not stall the sample stream. It lengthens the drain of the
 occasion, and if the occasion still holds the buffers at the next occasion's
@@ -427,9 +429,9 @@ counter, buffer or stream.
        meanwhile follows in the next transfer. CFG_VALID is set once the core
        has taken it.
    * - ``rst_n`` during output with a stalled beat
-     - ``m_axis_tvalid`` falls without the beat being accepted. AXI4-Stream
-       allows this because ``rst_n`` is the ARESETn of the stream, so the
-       packer must be reset with it. The occasion is lost.
+     - ``m_axis_tvalid`` falls with ``rst_n``, without the beat being
+       accepted. AXI4-Stream allows this because ``rst_n`` is the ARESETn of
+       the stream, so the packer must be reset with it. The occasion is lost.
    * - ``rst_n`` during input
      - ``s_axis_tready`` falls, and the occasion in progress is lost.
    * - Beat offered while ``rst_n`` is low but has not yet reached the input

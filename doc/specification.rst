@@ -278,18 +278,46 @@ so the two channels do not write one macro in the same cycle.
 
 The decimator's outputs are registered at the capture input, and the write
 is registered again in front of the buffer port, so a sample reaches the
-buffer two cycles after it leaves the decimator. An antenna starts at the
-output whose index is ``m0`` and then stores every output that follows. The
-capture unit counts each antenna's stored samples itself, because the
-decimator's output index stops at 2,047 while the window reaches
-``m = 2,399`` at the largest SEQ_OFFSET. An output that leaves the decimator
-in the cycle that the occasion is accepted still belongs to the previous
-schedule and is ignored.
+buffer two cycles after it leaves the decimator.
+
+Each decimator output carries the schedule it belongs to, as a one-bit
+schedule tag. The decimator inverts its tag on the restart frame, and the tag
+travels with each beat through the CIC dump, HB1 and HB2 to the output that
+the beat's frame completes. The capture unit inverts its own copy when it
+accepts an occasion start. Capture stores only outputs of the schedule that
+restarted at the accepted occasion start, that is, outputs whose tag equals
+the capture unit's copy. An output of an earlier schedule is never stored,
+however late it leaves the decimator, and the first capture write of an
+occasion, at which the buffers are checked, is always an output of its own
+schedule.
+
+One bit cannot alias, because at most one restart falls within the life of
+an output. A request is accepted only while no capture is in progress, and a
+capture stays in progress at least until its first capture write, which is an
+output of its own schedule from frame ``r = 95`` on. Two restarts are
+therefore at least 96 frames (864 cycles) apart, while an output leaves the
+decimator at most 595 cycles after the beat of the frame that completes it
+(interface specification, Overload flags). Every output of the schedule
+before the last restart has therefore left the decimator before the next
+restart.
+
+An antenna starts at the first output of the occasion's schedule whose index
+is ``m0`` or more, and then stores every output of that schedule that
+follows, in order, until it has stored 1,024. The index stops at 2,047 and
+``m0`` is at most 1,376, so the comparison holds for every output. An antenna
+that lacks output ``m0``, because its beat was missing on frame
+``96 m0 + 95``, therefore starts at its next output. Each output that an
+antenna lacks inside the window shifts its later samples down by one place,
+so that antenna stores one output past ``m0 + 1023`` for each one it lacks and
+ends that much later (864 cycles at nine-cycle frames). The capture unit
+counts each antenna's stored samples itself, because the decimator's output
+index stops at 2,047 while the window reaches ``m = 2,399`` at the largest
+SEQ_OFFSET.
 
 Capture ends when ``s = 1023`` has been written for all antennas of all
-enabled channels. The last stored sample is produced on frame
-``96 (m0 + 1023) + 95 = S + 99,359``, which is 1,056 frames after the last
-sequence sample on frame ``S + 98,303``.
+enabled channels. When no antenna lacks an output, the last stored sample is
+produced on frame ``96 (m0 + 1023) + 95 = S + 99,359``, which is 1,056 frames
+after the last sequence sample on frame ``S + 98,303``.
 
 Preamble buffers
 ----------------
@@ -588,6 +616,14 @@ OCC_COUNT and DROP_COUNT are kept in the core, so that events nine cycles
 apart are counted separately. A read sends a request to the core, which copies the count
 into a held register and acknowledges. The APB read completes once the
 acknowledge has crossed back.
+
+The held register changes only when the core takes a new request, and never
+while the APB half's synchronized acknowledge is set. A core reset clears the
+core's acknowledge at once, so after the reset the core takes no request
+until it has seen the request level low. The APB half drops its request when
+it sees CORE_RESET and raises the next one only after its acknowledge has
+fallen, so the register holds still for any timing of the reset against the
+handshake.
 
 The core's reset state is synchronized into ``pclk`` and shown as CORE_RESET.
 While it is set, a counter read completes at once with PSLVERR. A counter read
