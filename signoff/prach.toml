@@ -49,13 +49,13 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous resets from outside pins, each through its own two-flop synchronizer"
+reason = "asynchronous resets from outside pins, each through its own two-flop synchronizer; rst_n also gates m_axis_tvalid at the port, which only forces the valid low while the pin is low"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "in scan shift both resets are held inactive from outside, and each still reaches only its own two-flop synchronizer"
+reason = "in scan shift both resets are held inactive from outside, so each reaches only its own two-flop synchronizer and the gate on m_axis_tvalid is open"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,7 +82,7 @@ reason = "configuration words held in the APB domain until the core acknowledges
 scheme = "qualified"
 from = ["u_cdc_counter.apb_counts"]
 to = ["u_apb.count_q"]
-reason = "counter values held in the core domain during the handshake, loaded under the synchronized acknowledge"
+reason = "counter values held in the core domain from the load that raises the acknowledge until the next request; after a core reset the core loads again only once it has seen the request low, so the bundle never changes while the synchronized acknowledge is set; loaded under that acknowledge"
 
 [[fault]]
 name = "xcheck_valid_reset"

@@ -28,9 +28,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets
-# Each reset pin drives only the first stage of its two-flop synchronizer.
-# The bound keeps that wire short, and hold is left out because the pin
-# changes at any time.
+# Each reset pin drives the first stage of its two-flop synchronizer, and
+# rst_n also gates m_axis_tvalid at the port, so that the stream's valid is
+# low in every cycle of its reset. The bound keeps those wires short, and
+# hold is left out because the pin changes at any time.
 set_max_delay 904.2 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]

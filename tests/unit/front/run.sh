@@ -37,7 +37,7 @@ run_bench() {
 run_bench input_tb rtl/prach_input.v
 run_bench sincos_tb rtl/prach_sincos.v
 run_bench shifter_tb rtl/prach_shifter.v rtl/prach_sincos.v
-run_bench decimator_tb rtl/prach_decimator.v rtl/prach_cic.v rtl/prach_halfband.v \
+run_bench decimator_tb rtl/prach_decimator.v rtl/prach_cic.v rtl/prach_halfband.v rtl/prach_full_scale.v \
     rtl/prach_clock_gate.v "$here/icg_model.sv"
 
 if [ $status -eq 0 ]; then
