@@ -120,6 +120,7 @@ module prach_apb_tb;
     wire              apb_config_pending;
     wire              apb_config_valid;
     wire [3:0]        apb_events;
+    wire [7:0]        apb_overloads;
     wire              apb_busy;
     wire              apb_core_reset;
     wire              counter_request;
@@ -149,8 +150,10 @@ module prach_apb_tb;
         .rst_n          (rst_n_control),
         .core_events    ({occ_drop, input_events[2:0]}),
         .core_busy      (busy),
+        .core_overloads (8'd0),
         .pclk           (pclk),
         .apb_events     (apb_events),
+        .apb_overloads  (apb_overloads),
         .apb_busy       (apb_busy),
         .apb_core_reset (apb_core_reset)
     );
@@ -196,6 +199,7 @@ module prach_apb_tb;
         .config_pending      (apb_config_pending),
         .config_valid        (apb_config_valid),
         .core_events         (apb_events),
+        .core_overloads      (apb_overloads),
         .core_busy           (apb_busy),
         .core_reset          (apb_core_reset),
         .counter_request     (counter_request),
@@ -348,7 +352,7 @@ module prach_apb_tb;
         expect_read(OCC_COUNT, 32'd0, 1'b0);
         check(wait_states > 0, "counter read inserts wait states");
         expect_read(DROP_COUNT, 32'd0, 1'b0);
-        expect_read(INFO, NCH | (1174 << 16), 1'b0);
+        expect_read(INFO, NCH | (1 << 4) | (1174 << 16), 1'b0);
         check_core_config(0, 12672, 0);
 
         $display("error responses");

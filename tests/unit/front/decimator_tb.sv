@@ -47,7 +47,9 @@ module decimator_tb;
         .dec_antenna       (dec_antenna[0]),
         .dec_index         (dec_index[0]),
         .dec_i             (dec_i[0]),
-        .dec_q             (dec_q[0])
+        .dec_q             (dec_q[0]),
+        .dec_schedule      (),
+        .overload          ()
     );
 
     prach_decimator #(
@@ -66,7 +68,9 @@ module decimator_tb;
         .dec_antenna       (dec_antenna[1]),
         .dec_index         (dec_index[1]),
         .dec_i             (dec_i[1]),
-        .dec_q             (dec_q[1])
+        .dec_q             (dec_q[1]),
+        .dec_schedule      (),
+        .overload          ()
     );
 
     // Never let both channels present one antenna in a cycle
