@@ -192,6 +192,13 @@ def main():
         print("ran occasion %s in %.1f s" % (case, time.time() - start))
         write_hex("%s_expected.hex" % case, pack(spectra[:, 0], spectra[:, 1]), 8)
 
+    # Write the spectra of the occasions on a new schedule and with a lost beat
+    for name, run in (("schedule", model.schedule_occasion), ("loss", model.loss_occasion)):
+        start = time.time()
+        spectra = run().reshape(-1, 2)
+        print("ran occasion %s in %.1f s" % (name, time.time() - start))
+        write_hex("%s_expected.hex" % name, pack(spectra[:, 0], spectra[:, 1]), 8)
+
     # Write the boundary patterns and their spectra
     table_i, table_q = boundary_table()
     write_hex("boundary_table.hex", pack(table_i.reshape(-1), table_q.reshape(-1)), 8)

@@ -382,10 +382,29 @@ def first_capture(seq_offset):
     return seq_offset // DECIMATION + 11
 
 
-def capture(y, seq_offset):
-    """Buffer image with stored sample s = y[m0 + s] at address bitrev10(s)."""
+def capture(y, seq_offset, present=None):
+    """Buffer image with stored sample s at address bitrev10(s).
+
+    y[..., m] is output m of the occasion's schedule, and present marks the
+    outputs that each antenna produced. An antenna stores its first 1,024
+    present outputs whose index is m0 or more, in order, so one that lacks an
+    output stores one more past m0 + 1023 for it.
+    """
     first = first_capture(seq_offset)
-    samples = np.asarray(y)[..., first:first + FFT_LENGTH]
+    y = np.asarray(y)
+    if present is None:
+        samples = y[..., first:first + FFT_LENGTH]
+    else:
+        present = np.broadcast_to(np.asarray(present, dtype=bool), y.shape)
+        rows = y.reshape(-1, y.shape[-1])
+        marks = present.reshape(-1, y.shape[-1])
+        stored = []
+        for row, mark in zip(rows, marks):
+            taken = np.nonzero(mark[first:])[0][:FFT_LENGTH] + first
+            if len(taken) < FFT_LENGTH:
+                raise ValueError("only %d outputs from m0 = %d on" % (len(taken), first))
+            stored.append(row[taken])
+        samples = np.stack(stored).reshape(y.shape[:-1] + (FFT_LENGTH,))
     image = np.empty_like(samples)
     image[..., BITREVERSE] = samples
     return image
@@ -531,8 +550,8 @@ def tone(subcarrier, word, r):
 
 
 def stimulus(case, antenna, r):
-    """Input (I, Q) of an antenna at frames r counted from the occasion start."""
-    config = CASES[case]
+    """Input (I, Q) of an antenna at frames r counted from the occasion start, for a case name or its settings."""
+    config = CASES[case] if isinstance(case, str) else case
     mode, subcarrier, amplitude, shift_bits = config["antennas"][antenna]
     word = config["words"][0]
     r = np.asarray(r, dtype=np.int64)
@@ -678,3 +697,144 @@ def overload_case_events(channels=1, detector=full_scale):
     i, q = overload_stimulus()
     words = [(OVERLOAD_CASE["word"],) * channels]
     return overload_events(i, q, [OVERLOAD_CASE["restart"]], words, channels, detector)
+
+
+# Decimator outputs of a schedule
+#
+# Every HB2 output belongs to the schedule that was running on the frame that
+# completes it. An output of the schedule that restarts on frame n0 has index
+# m = (n - n0 - 95) / 96. Outputs of earlier schedules are never stored, even
+# when they leave the decimator after the restart.
+
+def antenna_outputs(i, q, count, phases, keep):
+    """HB2 outputs (frames, I, Q) of one antenna, for its samples of the frames where keep is set.
+
+    A frame that the antenna loses leaves its filter state as it was, while
+    the decimation count and the shifter phase move on.
+    """
+    kept = np.nonzero(keep)[0]
+    cos_table, sin_table = sincos_table()
+    shifted_i, shifted_q = shift(np.asarray(i)[kept], np.asarray(q)[kept], cos_table[phases[kept]], sin_table[phases[kept]])
+    kept_count = count[kept]
+
+    # Decimate the kept samples by their own tags
+    dumps, v_i = cic_dumps(shifted_i, kept_count)
+    _, v_q = cic_dumps(shifted_q, kept_count)
+    hb1_odd = np.isin(kept_count[dumps], (47, 95))
+    hb1_frames = kept[dumps][hb1_odd]
+    hb2_odd = count[hb1_frames] == 95
+    u_i = halfband_lines(v_i, hb1_odd, HB1_TAPS, 17, 20)
+    u_q = halfband_lines(v_q, hb1_odd, HB1_TAPS, 17, 20)
+    y_i = halfband_lines(u_i, hb2_odd, HB2_TAPS, 18, 18)
+    y_q = halfband_lines(u_q, hb2_odd, HB2_TAPS, 18, 18)
+    return hb1_frames[hb2_odd], y_i, y_q
+
+
+def schedule_outputs(i, q, restart, word, lost=()):
+    """Outputs y[antenna, m] (I, Q) of the schedule restarting on frame restart, and the outputs present.
+
+    i and q are [antenna, n] for frames n = 0, 1, ... after a core reset, and
+    lost lists (frame, antenna) pairs whose beat is discarded.
+    """
+    i = np.asarray(i, dtype=np.int64)
+    q = np.asarray(q, dtype=np.int64)
+    antennas, frames = i.shape
+    count = decimation_counts(frames, [restart])
+    phases = frame_phases(frames, [restart], [word])
+    length = (frames - restart) // DECIMATION
+    y_i = np.zeros((antennas, length), np.int64)
+    y_q = np.zeros((antennas, length), np.int64)
+    present = np.zeros((antennas, length), bool)
+    for antenna in range(antennas):
+        keep = np.ones(frames, bool)
+        for frame, lost_antenna in lost:
+            if lost_antenna == antenna:
+                keep[frame] = False
+        output_frames, out_i, out_q = antenna_outputs(i[antenna], q[antenna], count, phases, keep)
+        own = output_frames >= restart
+        m = (output_frames[own] - restart - (DECIMATION - 1)) // DECIMATION
+        y_i[antenna, m] = out_i[own]
+        y_q[antenna, m] = out_q[own]
+        present[antenna, m] = True
+    return y_i, y_q, present
+
+
+def schedule_spectra(i, q, restart, words, seq_offset, lost=()):
+    """Output samples [channel, antenna, k, (I, Q)] of an occasion accepted on frame restart."""
+    spectra = []
+    for word in words:
+        y_i, y_q, present = schedule_outputs(i, q, restart, word, lost)
+        real, imag = fft1024(capture(y_i, seq_offset, present), capture(y_q, seq_offset, present))
+        spectra.append(spectrum(real, imag))
+    return np.stack(spectra)
+
+
+# Noise stimulus
+#
+# Each beat is a hash of its frame n and antenna, so the testbench computes
+# the same samples without a table. I and Q are uniform in -9,000 to 9,000.
+
+NOISE_LEVEL = 9000
+
+
+def noise_hash(value):
+    mask = (1 << 32) - 1
+    x = np.asarray(value, dtype=np.uint64) & mask
+    x = (x * 0x9E3779B9) & mask
+    x ^= x >> np.uint64(16)
+    x = (x * 0x85EBCA6B) & mask
+    x ^= x >> np.uint64(13)
+    x = (x * 0xC2B2AE35) & mask
+    x ^= x >> np.uint64(16)
+    return x
+
+
+def noise_stimulus(frames):
+    """Input I and Q [antenna, n] of the noise source for frames n = 0, 1, ... after a core reset."""
+    n = np.arange(frames, dtype=np.uint64)
+    index = 8 * n[None, :] + np.arange(ANTENNAS, dtype=np.uint64)[:, None] + np.uint64(1)
+    x = noise_hash(index)
+    span = 2 * NOISE_LEVEL + 1
+    i = (x & np.uint64(0xFFFF)).astype(np.int64) % span - NOISE_LEVEL
+    q = (x >> np.uint64(16)).astype(np.int64) % span - NOISE_LEVEL
+    return i, q
+
+
+# Occasion on a new schedule
+#
+# The noise source runs from the core reset. The occasion is accepted on
+# frame 4,361, 43 frames after frame 4,318 completes HB2 output 44 of the
+# schedule that the reset started, and m0 is 44 too.
+
+SCHEDULE_CASE = {"seq_offset": 3168, "restart": 4361, "words": (20000, 176000)}
+
+
+def schedule_occasion():
+    case = SCHEDULE_CASE
+    frames = case["restart"] + occasion_frames(case["seq_offset"])
+    i, q = noise_stimulus(frames)
+    return schedule_spectra(i, q, case["restart"], case["words"], case["seq_offset"])
+
+
+# Occasion with a lost beat at output m0
+#
+# The workload stimulus with SEQ_OFFSET 1,632 (m0 = 28) from an occasion
+# start on frame r = 0. On frame 2,783, which completes output 28, the
+# eighth beat carries tag 1, so antenna 7 loses that frame and stores
+# outputs 29 to 1,052.
+
+LOSS_CASE = {"seq_offset": 1632, "lost": ((output_frame(28), 7),)}
+
+
+def loss_stimulus(frames):
+    config = dict(CASES["workload"], seq_offset=LOSS_CASE["seq_offset"])
+    r = np.arange(frames)
+    inputs = [stimulus(config, antenna, r) for antenna in range(ANTENNAS)]
+    return np.stack([pair[0] for pair in inputs]), np.stack([pair[1] for pair in inputs])
+
+
+def loss_occasion():
+    case = LOSS_CASE
+    frames = occasion_frames(case["seq_offset"]) + DECIMATION * len(case["lost"])
+    i, q = loss_stimulus(frames)
+    return schedule_spectra(i, q, 0, CASES["workload"]["words"], case["seq_offset"], case["lost"])
