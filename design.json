@@ -74,7 +74,9 @@
       "+test=config",
       "+test=overload",
       "+test=overload_crossing",
-      "+test=overload_reset"
+      "+test=overload_reset",
+      "+test=capture_schedule",
+      "+test=capture_loss"
     ]
   },
   "spec": "doc/specification.rst",

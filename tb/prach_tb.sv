@@ -46,6 +46,18 @@ module prach_tb;
     localparam integer SOURCE_TABLE = 1;
     localparam integer SOURCE_PULSES = 2;
     localparam integer SOURCE_RESTART = 3;
+    localparam integer SOURCE_NOISE = 4;
+    localparam integer NOISE_LEVEL = 9000;
+
+    // Occasion of the capture_schedule run, 43 frames after frame 4,318 completes HB2 output 44 of the
+    // schedule that the core reset started
+    localparam integer SCHEDULE_OFFSET = 3168;
+    localparam integer SCHEDULE_FRAME = 4361;
+
+    // Frame of the capture_loss run that completes output m0 = 28, on which antenna 7 loses its beat
+    localparam integer LOSS_OFFSET = 1632;
+    localparam integer LOSS_FRAME = 2783;
+    localparam integer DRAIN_LIMIT = 200000;
 
     // Source of the overload_reset run, found with the model
     // The level puts CIC outputs 519,794 and 522,348 into the HB1 even lines at the restart, and the square
@@ -63,6 +75,7 @@ module prach_tb;
     localparam integer FAULT_GAP = 3;
     localparam integer FAULT_STRAY_BEAT = 4;
     localparam integer FAULT_STRAY_IDLE = 5;
+    localparam integer FAULT_LAST_TAG = 6;
 
     localparam integer READY_HIGH = 0;
     localparam integer READY_RANDOM = 1;
@@ -201,6 +214,8 @@ module prach_tb;
     integer fault = FAULT_NONE;
     integer fault_request = FAULT_NONE;
     integer gap_period = 0;
+    longint fault_frame = -1;
+    integer fault_frame_kind = FAULT_NONE;
     longint frame_index = -4096;
     integer occasion_requests = 0;
     longint last_sequence_frame = 0;
@@ -234,6 +249,9 @@ module prach_tb;
     longint reset_cycles = 0;
     longint released_cycle = -1;
     reg     check_release = 1'b0;
+    longint reset_beat = -1;
+    integer reset_edges = 0;
+    integer reset_valid_edges = 0;
 
     // Output sink state
     integer ready_mode = READY_HIGH;
@@ -248,6 +266,8 @@ module prach_tb;
     longint beats_received = 0;
     longint last_beat_cycle = -1;
     reg     check_peaks = 1'b0;
+    reg     spectrum_summary = 1'b0;
+    integer spectrum_mismatches = 0;
     longint peak_power = -1;
     integer peak_bin = 0;
     reg        stalled = 1'b0;
@@ -478,6 +498,24 @@ module prach_tb;
         return {16'd0, sample[15:0]};
     endfunction
 
+    function automatic [31:0] noise_sample(input integer antenna, input reg processed);
+        reg [63:0] x;
+        longint sample_i;
+        longint sample_q;
+        if (!processed)
+            return 32'd0;
+        x = (64'd8 * frame_number + antenna + 1) & 64'hFFFF_FFFF;
+        x = (x * 64'h9E37_79B9) & 64'hFFFF_FFFF;
+        x = x ^ (x >> 16);
+        x = (x * 64'h85EB_CA6B) & 64'hFFFF_FFFF;
+        x = x ^ (x >> 13);
+        x = (x * 64'hC2B2_AE35) & 64'hFFFF_FFFF;
+        x = x ^ (x >> 16);
+        sample_i = longint'(x[15:0]) % (2 * NOISE_LEVEL + 1) - NOISE_LEVEL;
+        sample_q = longint'(x[31:16]) % (2 * NOISE_LEVEL + 1) - NOISE_LEVEL;
+        return {sample_q[15:0], sample_i[15:0]};
+    endfunction
+
     // Input source
     task automatic drive_input;
         reg ready;
@@ -493,6 +531,8 @@ module prach_tb;
             frame_index = frame_index + 1;
             fault = fault_request;
             fault_request = FAULT_NONE;
+            if (frame_index == fault_frame)
+                fault = fault_frame_kind;
             if (fault == FAULT_NONE && gap_period > 0 && wrap(frame_index, gap_period) == 0)
                 fault = FAULT_GAP;
             frame_length = 9;
@@ -531,6 +571,8 @@ module prach_tb;
         end
         if (fault == FAULT_TAG && position == 3)
             tag = 5;
+        if (fault == FAULT_LAST_TAG && position == 7)
+            tag = 1;
         if (fault == FAULT_STRAY_BEAT && position == 3)
             request = 1'b1;
         if (fault == FAULT_STRAY_IDLE && position == 8)
@@ -552,6 +594,7 @@ module prach_tb;
                 SOURCE_TABLE: data = table_sample(tag % 8, processed);
                 SOURCE_PULSES: data = pulse_sample(tag % 8, processed);
                 SOURCE_RESTART: data = restart_sample(processed);
+                SOURCE_NOISE: data = noise_sample(tag % 8, processed);
                 default: data = stimulus(tag % 8, frame_index);
             endcase
         end
@@ -618,6 +661,11 @@ module prach_tb;
         want_keep = last ? 8'h0F : 8'hFF;
         want_user = {antenna[2:0], channel[0], bin[9:0]};
         if (m_axis_tdata !== want_data || m_axis_tkeep !== want_keep || m_axis_tlast !== last || m_axis_tuser !== want_user)
+            spectrum_mismatches = spectrum_mismatches + 1;
+
+        // Report every differing beat, or only the first of each spectrum in summary mode
+        if ((m_axis_tdata !== want_data || m_axis_tkeep !== want_keep || m_axis_tlast !== last || m_axis_tuser !== want_user)
+                && !(spectrum_summary && spectrum_mismatches > 1))
             fail($sformatf("%s %0d (channel %0d antenna %0d k %0d): expected tdata 0x%016h tkeep 0x%02h tlast %0d tuser 0x%04h, got tdata 0x%016h tkeep 0x%02h tlast %0d tuser 0x%04h",
                            what, beats_received, channel, antenna, bin, want_data, want_keep, last, want_user,
                            m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser));
@@ -656,6 +704,9 @@ module prach_tb;
         sink_beat = sink_beat + 1;
         -> beat_event;
         if (last) begin
+            if (spectrum_summary && spectrum_mismatches > 0)
+                note($sformatf("channel %0d antenna %0d: %0d of %0d beats differ", channel, antenna, spectrum_mismatches, BEATS));
+            spectrum_mismatches = 0;
             if (check_peaks && channel == 0 && antenna_tone[antenna] >= 0) begin
                 if (peak_bin != antenna_tone[antenna])
                     fail($sformatf("antenna %0d peaks at k %0d, the tone is at subcarrier %0d", antenna, peak_bin, antenna_tone[antenna]));
@@ -730,6 +781,13 @@ module prach_tb;
             default: m_axis_tready = 1'b0;
         endcase
 
+        // Pull rst_n low while the chosen beat is offered with m_axis_tready high
+        if (valid && m_axis_tready && rst_n && beats_received == reset_beat) begin
+            note($sformatf("rst_n falls with beat %0d offered and m_axis_tready high", reset_beat));
+            reset_beat = -1;
+            assert_core_reset(80, 0);
+        end
+
         if (valid && m_axis_tready && rst_n)
             take_beat();
 
@@ -785,6 +843,23 @@ module prach_tb;
         drive_input();
         if (monitors_on)
             watch_output();
+    end
+
+    // Every clk edge that samples rst_n low must see m_axis_tvalid low
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_edges = reset_edges + 1;
+            if (monitors_on && m_axis_tvalid) begin
+                reset_valid_edges = reset_valid_edges + 1;
+                if (reset_valid_edges == 1)
+                    fail($sformatf("m_axis_tvalid high at clk edge %0d of the core reset (m_axis_tready %0d)", reset_edges, m_axis_tready));
+            end
+        end else begin
+            if (reset_valid_edges > 1)
+                note($sformatf("m_axis_tvalid was high at %0d clk edges of the core reset", reset_valid_edges));
+            reset_edges = 0;
+            reset_valid_edges = 0;
+        end
     end
 
     // APB master
@@ -1220,12 +1295,55 @@ module prach_tb;
         expect_counters(0, 1, {what, ": after the accepted occasion"});
     endtask
 
+    // Counter reads that meet a core reset
+    // Seven dropped requests set DROP_COUNT to 7, so a value taken bit by bit from 7 and from 0 shows as 1 to 6.
+    task automatic counter_read_sweep;
+        integer step;
+        integer refused;
+        integer cleared;
+        realtime offset;
+        refused = 0;
+        cleared = 0;
+        for (step = 0; step < 48; step = step + 1) begin
+            occasion_requests = 7;
+            wait_requests_sent();
+            wait_pclk(6);
+            apb_expect(ADDR_DROP_COUNT, 32'hFFFFFFFF, 7, "DROP_COUNT before the reset sweep read");
+
+            // Pull rst_n low some time after the read's setup edge
+            offset = 1.3 * step;
+            @(posedge pclk);
+            apb_edge_time = $realtime;
+            fork
+                begin
+                    #(offset);
+                    assert_core_reset(64, 0);
+                end
+            join_none
+            apb_issue(1'b0, ADDR_DROP_COUNT, 32'd0, EXPECT_NONE, 32'd0, 32'd0, "DROP_COUNT read meeting a core reset");
+            if (apb_result_error)
+                refused = refused + 1;
+            else if (apb_result_data == 0)
+                cleared = cleared + 1;
+            else if (apb_result_data != 7)
+                fail($sformatf("DROP_COUNT read with rst_n falling %.1f ns after its setup edge returned %0d with OKAY, expected 7, 0 or PSLVERR",
+                               offset, apb_result_data));
+            while (rst_n)
+                @(negedge clk);
+            wait_core_release();
+            wait_status(CFG_VALID | CFG_PENDING | CORE_RESET, CFG_VALID, 100, "configuration sent after a sweep reset");
+        end
+        clear_sticky();
+        note($sformatf("counter reads meeting a core reset: %0d refused, %0d read 0, %0d read 7", refused, cleared, 48 - refused - cleared));
+    endtask
+
     task automatic run_core_reset;
         integer index;
         longint beats_before;
         longint request_cycle;
         cycle_limit = (nch == 2) ? 2500000 : 2200000;
         check_peaks = 1'b1;
+        counter_read_sweep();
         configure();
         start_occasion("first occasion");
 
@@ -1364,18 +1482,30 @@ module prach_tb;
         send_after_drop(20, "fourth request");
         check_first_write_drop(2, "fourth request");
 
+        // Request 45 frames after a first capture write
+        // Output m0 of the dropped schedule still leaves the decimator for some antennas after this
+        // request, and it must neither start the new capture nor decide the new drop.
+        if (frame_index > 96 * (seq_offset / 96 + 11) + 95 + 45)
+            fail("the fifth request could not be sent 45 frames after the fourth request's first capture write");
+        wait_frame_index(96 * (seq_offset / 96 + 11) + 95 + 45);
+        send_occasion();
+        note($sformatf("fifth request sent 45 frames after a first capture write, cycle %0d", cycle));
+        wait_frames(20);
+        expect_counters(0, 3, "fifth request, 20 frames after it");
+        check_first_write_drop(3, "fifth request");
+
         // Accept the last request five outputs after a drop, then free the buffers
         send_after_drop(5, "last request");
         occasions_expected = 2;
         wait_frame_index(100);
-        expect_counters(0, 3, "last request accepted");
+        expect_counters(0, 4, "last request accepted");
         expect_status(STICKY | BUSY, BUSY, "last request accepted");
         wait_frame_index(1200);
         ready_mode = READY_HIGH;
         wait_output(1, "first occasion");
         note($sformatf("first occasion's last beat held for %0d cycles", last_beat_cycle - hold_cycle));
         wait_frame_index(96 * (seq_offset / 96 + 11) + 95 + 16);
-        expect_counters(1, 3, "16 frames after the last request's first capture write");
+        expect_counters(1, 4, "16 frames after the last request's first capture write");
         expect_status(STICKY | BUSY, BUSY, "last request in capture");
         note("last request kept its capture");
 
@@ -1383,7 +1513,7 @@ module prach_tb;
         wait_capture_end();
         wait_output(2, "last occasion");
         wait_frames(200);
-        expect_counters(2, 3, "after the last occasion");
+        expect_counters(2, 4, "after the last occasion");
         expect_status(STICKY | BUSY, 0, "after the last occasion");
     endtask
 
@@ -2191,6 +2321,80 @@ module prach_tb;
         note("OVERLOAD checked after a core reset that followed a restart transient");
     endtask
 
+    // Occasion accepted while output m0 of the reset schedule is still in the decimator
+    task automatic run_capture_schedule;
+        cycle_limit = (nch == 2) ? 1200000 : 1150000;
+        seq_offset = SCHEDULE_OFFSET;
+        last_sequence_frame = seq_offset + PERIOD_SAMPLES - 1;
+        configure();
+        if (frame_number < 0 || frame_number > SCHEDULE_FRAME - 20)
+            fail($sformatf("configuration taken on frame %0d, too late for the occasion start on frame %0d", frame_number, SCHEDULE_FRAME));
+        request_frame = SCHEDULE_FRAME;
+        occasions_expected = 1;
+        spectrum_summary = 1'b1;
+        note($sformatf("noise on every antenna, occasion start on frame %0d with m0 %0d", SCHEDULE_FRAME, seq_offset / 96 + 11));
+
+        // Confirm the occasion
+        wait_frame_start(SCHEDULE_FRAME + 100, "occasion accepted");
+        request_frame = -1;
+        expect_status(STICKY | BUSY, BUSY, "occasion accepted");
+        expect_counters(0, 0, "occasion accepted");
+
+        // Take every beat but the last, then reset the core as it is offered
+        wait_capture_end();
+        reset_beat = spectra_per_occasion() * BEATS - 1;
+        while (reset_beat >= 0)
+            @(negedge clk);
+        occasions_expected = occasions_received;
+        sink_spectrum = 0;
+        sink_beat = 0;
+        note($sformatf("%0d beats compared before the core reset", beats_received));
+        occasion_requests = 1;
+        recover_after_reset("core reset (80 cycles, with the last beat offered)");
+    endtask
+
+    // Occasion whose antenna 7 loses the frame of output m0
+    task automatic run_capture_loss;
+        longint waited;
+        cycle_limit = (nch == 2) ? 1400000 : 1300000;
+        check_peaks = 1'b1;
+        seq_offset = LOSS_OFFSET;
+        last_sequence_frame = seq_offset + PERIOD_SAMPLES - 1;
+        configure();
+        fault_frame = LOSS_FRAME;
+        fault_frame_kind = FAULT_LAST_TAG;
+        occasions_expected = 1;
+        start_occasion("occasion");
+        expect_counters(0, 0, "occasion accepted");
+
+        // Tag 1 in the eighth slot of the frame of output m0
+        wait_frame_index(LOSS_FRAME + 10);
+        fault_frame = -1;
+        expect_status(STICKY | BUSY, TAG_ERR | BUSY, "tag error on the frame of output m0");
+        clear_sticky();
+        note($sformatf("antenna 7 lost frame %0d, which completes output %0d", LOSS_FRAME, seq_offset / 96 + 11));
+
+        // End within the drain limit
+        wait_frame_index(last_sequence_frame + 1);
+        while (occasions_received < 1 && cycle - last_sample_cycle < DRAIN_LIMIT)
+            @(negedge clk);
+        waited = cycle - last_sample_cycle;
+        if (occasions_received < 1) begin
+            expect_counters(1, 0, $sformatf("%0d cycles after the last sequence sample", waited));
+            expect_status(BUSY, 0, $sformatf("%0d cycles after the last sequence sample", waited));
+            return;
+        end
+        note($sformatf("output ended %0d cycles after the last sequence sample", waited));
+        wait_pclk(6);
+        expect_counters(1, 0, "after the occasion");
+        expect_status(STICKY | BUSY, 0, "after the occasion");
+
+        // Accept the next occasion
+        start_occasion("next occasion");
+        expect_counters(1, 0, "next occasion accepted");
+        expect_status(STICKY, 0, "next occasion accepted");
+    endtask
+
     // Main sequence
     initial begin
         integer index;
@@ -2204,7 +2408,12 @@ module prach_tb;
             fail("cos_table.hex does not hold the expected table");
         $readmemh(case_file("boundary_table.hex"), boundary_table);
         select_case(test_name == "backpressure" ? "fullscale" : "workload");
-        load_expected(test_name == "backpressure" ? "fullscale" : "workload");
+        if (test_name == "capture_schedule")
+            load_expected("schedule");
+        else if (test_name == "capture_loss")
+            load_expected("loss");
+        else
+            load_expected(test_name == "backpressure" ? "fullscale" : "workload");
         load_occasion_overload(test_name == "backpressure" ? "fullscale" : "workload");
         for (index = 0; index < 8; index = index + 1) begin
             alternating_from[index] = 0;
@@ -2222,6 +2431,8 @@ module prach_tb;
             level_antenna0 = 1'b1;
         end else if (test_name == "overload_reset") begin
             source_mode = SOURCE_RESTART;
+        end else if (test_name == "capture_schedule") begin
+            source_mode = SOURCE_NOISE;
         end
 
         if (test_name == "occasions") begin
@@ -2247,6 +2458,10 @@ module prach_tb;
                 run_overload_crossing();
             else if (test_name == "overload_reset")
                 run_overload_reset();
+            else if (test_name == "capture_schedule")
+                run_capture_schedule();
+            else if (test_name == "capture_loss")
+                run_capture_loss();
             else
                 fail({"unknown test ", test_name});
         end
