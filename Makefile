@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/prach.toml
 
-.PHONY: all ci model-test cases bench function-ci nch2 early-ci picture
+.PHONY: all ci model-test cases bench function-ci nch2 unit-counter early-ci picture
 
 all: place
 
@@ -32,6 +32,10 @@ function-ci:
 # Bench against a two-channel build
 nch2:
 	bash tb/prach_nch2.sh
+
+# Counter crossing against core resets at the real clock periods
+unit-counter:
+	sh tests/unit/control/run_counter.sh
 
 # Constraints and taps on the placed database
 early-ci:

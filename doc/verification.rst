@@ -20,7 +20,9 @@ the exact return of the phase after 98,304 frames, the chain's droop
 (0.62 dB at 525 kHz) and alias rejection (67.4 dB), the group delay of 1,174
 input samples, the least SEQ_OFFSET of 1,248, the FFT's bin placement, the
 output bin order (finding R1), the capture window and the cyclic prefix
-(finding R2), saturation without wrap, and the committed case files. Each
+(finding R2), saturation without wrap, the capture rule (an antenna that
+lacks an output from ``m0`` on stores the next one in its place), outputs of
+an earlier schedule left out of the capture, and the committed case files. Each
 check is also fed a deliberately wrong input and must report a failure.
 
 The generator also writes the boundary case. Each antenna repeats a 48-frame
@@ -41,7 +43,10 @@ Testbench
 ``tb/prach_tb.sv`` drives the block from its ports and compares every output
 beat with the expected file. It reads NCH from the INFO register, so the same
 bench serves a one- and a two-channel build. Sign-off runs it with Verilator,
-once for each run below, with ``make bench``.
+once for each run below, with ``make bench``. In every run, each ``clk`` edge
+that samples ``rst_n`` low must see ``m_axis_tvalid`` low, as the AMBA
+AXI4-Stream Protocol Specification requires during reset (section 2.7.2), so
+no beat can be accepted while the core is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -61,17 +66,20 @@ once for each run below, with ``make bench``.
        alternating full scale) under long and random stalls, with
        configuration writes and an APB reset during capture and a read in the
        first cycle after that reset. The last beat is then held and the core
-       is reset under it. Bit-exact and AXI4-Stream stable.
+       is reset under it, with ``rst_n`` falling between two ``clk`` edges.
+       Bit-exact and AXI4-Stream stable.
      - 999,242
    * - ``core_reset``
-     - Core resets during capture released at every frame position and
+     - A DROP_COUNT read of 7 meeting a core reset at 48 phases of
+       ``rst_n``, 1.3 ns apart from the read's setup edge, which must return
+       7, 0 or PSLVERR. Core resets during capture released at every frame position and
        during a transform, configuration request after each reset, counter
        reads during and across a core reset, and back-to-back occasions under
        slow backpressure (one dropped at its first capture write, the next
        accepted and still capturing past its first capture write). The
        occasion after the transform reset plays the boundary case and is
        compared bit for bit.
-     - 2,051,045
+     - 2,069,917
    * - ``stale_capture``
      - The first occasion's last beat is held, so it keeps the buffers.
        Three requests follow, each accepted and then dropped at its first
@@ -83,7 +91,11 @@ once for each run below, with ``make bench``.
        completes an output of the dropped schedule, while that output is
        still in the decimator, so a capture state or output index left over
        from the drop would shift or corrupt the stored sequence.
-     - 2,040,647
+       A fifth request comes 45 frames after the fourth request's first
+       capture write, while that schedule's output ``m0`` is still leaving
+       the decimator. It must be accepted (DROP_COUNT unchanged 20 frames
+       later) and dropped at its own first capture write.
+     - 2,062,660
    * - ``framing``
      - Tag errors, short frames and stray ``occ_start``, with the sticky
        status bits and realignment.
@@ -114,6 +126,25 @@ once for each run below, with ``make bench``.
        HB2 output can fall, and each reset alone in mid-traffic with a read
        in the first ``pclk`` cycle after it.
      - 43,877
+   * - ``capture_schedule``
+     - Noise of amplitude 9,000 on every antenna from the core reset, each
+       beat a hash of its frame and antenna that the model repeats. SEQ_OFFSET
+       3,168 (``m0 = 44``) and an occasion start on frame 4,361, 43 frames
+       after the frame that completes output 44 of the schedule that the
+       reset started. Every antenna's spectrum must be that of outputs 44 to
+       1,067 of the new schedule, bit for bit. The core is then reset with
+       the last beat offered and ``m_axis_tready`` high, so that beat must
+       not be accepted, and ``occ_start`` is sent in the first frame after
+       the reset. The spectra are checked on 3,359 of the 3,360 beats.
+     - 1,011,985
+   * - ``capture_loss``
+     - The workload input with SEQ_OFFSET 1,632 (``m0 = 28``). On frame
+       2,783, which completes output 28, the eighth beat carries tag 1, so
+       antenna 7 loses that frame and must store outputs 29 to 1,052. The
+       occasion must end within 200,000 cycles of its last sequence sample,
+       every spectrum must match the model bit for bit, and the next
+       ``occ_start`` must be accepted.
+     - 958,556
    * - ``overload_reset``
      - Every antenna at a level whose transient after an occasion start
        off the CIC schedule puts CIC outputs near full scale into the HB1
@@ -122,6 +153,14 @@ once for each run below, with ``make bench``.
        clean start. OVERLOAD must stay 0 after the reset. An HB1 even line
        that the reset leaves unflushed drives HB2 to full scale there.
      - 39,120
+
+The counter crossing also has a unit testbench, which you run with ``make
+unit-counter``. It runs ``clk`` and ``pclk`` at 904.2 ps and 10 ns, drives the
+four-phase handshake as the APB unit does, and pulls the core reset low for 64
+to 70 ``clk`` cycles at 320 times 0.25 ns apart after a request rises. It
+fails when ``apb_counts`` changes in a ``pclk`` cycle in which
+``apb_acknowledge`` is high, or when a read returns a value other than the
+counts before the reset or 0.
 
 Measured on the RTL of 556d8d1
 (``signoff --only lock,design,bench,coverage,mutants``): every run passes, the

@@ -347,6 +347,51 @@ def integer_phases(word, count):
     return np.array(phases)
 
 
+def check_capture_rule(capture):
+    y = np.arange(2 * 1200).reshape(2, 1200)
+    first = model.first_capture(1632)
+
+    # Every output present gives the plain window
+    plain = capture(y, 1632, np.ones(y.shape, bool))
+    window = np.array_equal(plain, bit_reversed(y[:, first:first + model.FFT_LENGTH]))
+
+    # Lacking m0 starts at m0 + 1, lacking m0 + 5 shifts the rest down by one
+    present = np.ones(y.shape, bool)
+    present[0, first] = False
+    present[1, first + 5] = False
+    lossy = capture(y, 1632, present)
+    antenna0 = y[0, first + 1:first + 1 + model.FFT_LENGTH]
+    antenna1 = np.concatenate([y[1, first:first + 5], y[1, first + 6:first + 1 + model.FFT_LENGTH]])
+    shifted = np.array_equal(lossy, bit_reversed(np.stack([antenna0, antenna1])))
+    return window and shifted, "full window %s, lost outputs %s" % (
+        "plain" if window else "differs", "shift the later samples by one" if shifted else "stored wrongly")
+
+
+def check_schedule(outputs):
+    rng = np.random.default_rng(5)
+    restart = 4361
+    frames = restart + model.output_frame(60) + 1
+    i = rng.integers(-9000, 9001, (model.ANTENNAS, frames))
+    q = rng.integers(-9000, 9001, (model.ANTENNAS, frames))
+
+    # Match the trace on the new schedule and drop the outputs of the reset schedule
+    trace = model.channel_trace(i, q, [restart], [20000])
+    own = trace["hb2"].frames >= restart
+    y_i, _, present = outputs(i, q, restart, 20000)
+    same = present.all() and np.array_equal(y_i[:, :own.sum()], trace["hb2"].i[:, own])
+    late = int(trace["hb2"].frames[~own][-1])
+
+    # Lose the frame of output 28 on antenna 7
+    lost_frame = restart + model.output_frame(28)
+    lossy_i, _, lossy_present = outputs(i, q, restart, 20000, [(lost_frame, 7)])
+    missing = [int(m) for m in np.nonzero(~lossy_present[:, :60].astype(bool))[1]]
+    others = np.array_equal(lossy_i[:7], y_i[:7]) and np.array_equal(lossy_i[7, :28], y_i[7, :28])
+    changed = not np.array_equal(lossy_i[7, 29:60], y_i[7, 29:60])
+    passed = same and missing == [28] and others and changed
+    return passed, "new schedule %s, last reset-schedule output on frame %d left out, antenna 7 lacks outputs %s" % (
+        "matches the trace" if same else "differs", late, missing)
+
+
 class ModelTest(unittest.TestCase):
     def report(self, name, result):
         passed, figure = result
@@ -428,6 +473,12 @@ class ModelTest(unittest.TestCase):
     def test_16_transients(self):
         self.report("transients", check_transients(range(2000, 2014), (2015, 2039)))
 
+    def test_18_capture_rule(self):
+        self.report("capture rule", check_capture_rule(model.capture))
+
+    def test_19_schedule(self):
+        self.report("schedule", check_schedule(model.schedule_outputs))
+
     def test_17_bad_inputs(self):
         real, imag = workload_transform()
         wrong_order = model.spectrum(real, imag, order=np.arange(model.SUBCARRIERS))
@@ -450,6 +501,9 @@ class ModelTest(unittest.TestCase):
             ("tone flags", check_tone_flags("workload")),
             ("overload files", check_overload_files({"overload_expected.hex": gen_cases.overload_case_words()[::-1]})),
             ("transients", check_transients((2039,), (2015,))),
+            ("capture rule", check_capture_rule(lambda y, offset, present: model.capture(y, offset))),
+            ("schedule", check_schedule(lambda i, q, restart, word, lost=():
+                                        model.schedule_outputs(i, q, restart, word))),
         ]
         missed = [name for name, (passed, _) in bad if passed]
         print("%-14s %s: %d of %d checks reject their bad input%s" % (
