@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/prach.toml
 
-.PHONY: all ci model-test cases bench function-ci nch2 unit-counter early-ci picture
+.PHONY: all ci model-test cases bench function-ci nch2 unit unit-counter early-ci picture
 
 all: place
 
@@ -29,13 +29,18 @@ bench:
 function-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-# Bench against a two-channel build
+# Every bench run against a two-channel build
 nch2:
 	bash tb/prach_nch2.sh
 
 # Counter crossing against core resets at the real clock periods
 unit-counter:
 	sh tests/unit/control/run_counter.sh
+
+# Unit benches of the front end, the control units and the counter crossing
+unit: unit-counter
+	sh tests/unit/front/run.sh
+	sh tests/unit/control/run.sh
 
 # Constraints and taps on the placed database
 early-ci:

@@ -42,6 +42,7 @@ step function nice -n 10 make function-ci
 step xcheck nice -n 10 make xcheck
 step formal nice -n 10 make formal
 step nch2 nice -n 10 make nch2
+step unit nice -n 10 make unit
 
 # Collect the flow, which ends with the floorplan check, and judge the placed database
 if wait "$flow_pid"; then

@@ -4,8 +4,15 @@ set -eu
 
 cd "$(dirname "$0")/.."
 build=build/tb/nch2
-tests=${*:-workload}
 mkdir -p "$build"
+
+# Take every run of the bench unless tests are named
+if [ $# -gt 0 ]; then
+    tests=$*
+else
+    tests=$(python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+fi
+[ -n "$tests" ] || { echo "nch2: no runs found in design.json"; exit 1; }
 
 # Copy the top with NCH = 2 as its default
 echo "nch2: copying rtl/prach.v with NCH = 2"
