@@ -46,8 +46,10 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # Asynchronous resets
 # A zero delay gives each reset pin a clock, without which check_setup
 # counts the synchronizer's first stage as unconstrained. The pins are
-# bounded with the other exceptions.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
+# bounded with the other exceptions. rst_n has no budget of its own and
+# counts from the clock pin's edge rather than from the mean arrival, so its
+# gate on m_axis_tvalid gets the period less the packer's 450 ps.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay {*}$apb_clock 0 [get_ports presetn]
 
 # Scan ports, 40% of the period of each chain's clock

@@ -51,5 +51,11 @@ set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
 
 # Asynchronous resets, given a clock only so that their bounds apply
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
+# rst_n counts from the clock pin's edge, as in the functional mode.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay {*}$apb_clock 0 [get_ports presetn]
+
+# The gate of rst_n on m_axis_tvalid is timed against the shift period, as
+# every other output is in this mode, instead of the one-core-period bound
+# of the reset pins.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports m_axis_tvalid]
