@@ -138,13 +138,16 @@ no beat can be accepted while the core is in reset.
        the reset. The spectra are checked on 3,359 of the 3,360 beats.
      - 1,011,985
    * - ``capture_loss``
-     - The workload input with SEQ_OFFSET 1,632 (``m0 = 28``). On frame
-       2,783, which completes output 28, the eighth beat carries tag 1, so
-       antenna 7 loses that frame and must store outputs 29 to 1,052. The
-       occasion must end within 200,000 cycles of its last sequence sample,
-       every spectrum must match the model bit for bit, and the next
-       ``occ_start`` must be accepted.
-     - 958,556
+     - The workload input with SEQ_OFFSET 1,632 (``m0 = 28``), with zero
+       input before the occasion start. On frame 2,783, which completes
+       output 28, the eighth beat carries tag 1, so antenna 7 loses that
+       frame and must store outputs 29 to 1,052. The occasion must end within
+       200,000 cycles of its last sequence sample, every spectrum must match
+       the model bit for bit, and the next ``occ_start`` must be accepted.
+       The dump after the lost beat closes an interval of 48 frames, so its
+       comb output depends on every sample since the core reset, and the
+       zero input keeps that history equal to the model's.
+     - 959,861
    * - ``overload_reset``
      - Every antenna at a level whose transient after an occasion start
        off the CIC schedule puts CIC outputs near full scale into the HB1

@@ -821,7 +821,10 @@ def schedule_occasion():
 # The workload stimulus with SEQ_OFFSET 1,632 (m0 = 28) from an occasion
 # start on frame r = 0. On frame 2,783, which completes output 28, the
 # eighth beat carries tag 1, so antenna 7 loses that frame and stores
-# outputs 29 to 1,052.
+# outputs 29 to 1,052. The input is zero before the occasion start, so the
+# filter state there equals that of frame 0 after a core reset. This
+# matters because the comb over the 48-frame interval after the lost beat
+# carries the integrators' whole history.
 
 LOSS_CASE = {"seq_offset": 1632, "lost": ((output_frame(28), 7),)}
 

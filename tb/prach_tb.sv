@@ -235,6 +235,7 @@ module prach_tb;
     reg [7:0] reset_antennas = 8'd0;
     reg     level_antenna0 = 1'b0;
     reg     square_wave = 1'b0;
+    reg     silent_until_start = 1'b0;
     reg [7:0] alternating = 8'd0;
     longint alternating_from [0:7];
     longint alternating_to [0:7];
@@ -581,6 +582,7 @@ module prach_tb;
             request = 1'b1;
             occasion_requests = occasion_requests - 1;
             frame_index = 0;
+            silent_until_start = 1'b0;
         end
         if (position == 0 && ready && request_frame >= 0 && frame_number == request_frame) begin
             request = 1'b1;
@@ -595,7 +597,7 @@ module prach_tb;
                 SOURCE_PULSES: data = pulse_sample(tag % 8, processed);
                 SOURCE_RESTART: data = restart_sample(processed);
                 SOURCE_NOISE: data = noise_sample(tag % 8, processed);
-                default: data = stimulus(tag % 8, frame_index);
+                default: data = silent_until_start ? 32'd0 : stimulus(tag % 8, frame_index);
             endcase
         end
         s_axis_tvalid = valid;
@@ -2434,6 +2436,13 @@ module prach_tb;
         end else if (test_name == "capture_schedule") begin
             source_mode = SOURCE_NOISE;
         end
+
+        // Send zeros until the capture_loss occasion starts
+        // The dump after the lost beat closes an interval of 48 frames, so the
+        // comb no longer cancels the integrators' growth and its output depends
+        // on every sample since the core reset, which the case leaves at zero.
+        if (test_name == "capture_loss")
+            silent_until_start = 1'b1;
 
         if (test_name == "occasions") begin
             run_occasions();
