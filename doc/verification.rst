@@ -48,6 +48,18 @@ that samples ``rst_n`` low must see ``m_axis_tvalid`` low, as the AMBA
 AXI4-Stream Protocol Specification requires during reset (section 2.7.2), so
 no beat can be accepted while the core is in reset.
 
+The input source runs on while ``rst_n`` is low, as a down-converter outside
+the core reset would, so beats offered in the first cycles of a reset are
+taken and lost as the interface specification describes. Once ``rst_n`` is
+high, a beat offered while ``s_axis_tready`` is low stays on the bus with
+``s_axis_tvalid``, ``s_axis_tdata`` and ``s_axis_tuser`` unchanged until
+``s_axis_tready`` takes it, and the bench fails if it changes. An
+``occ_start`` meant for the first frame after a reset is raised only in the
+cycle in which its tag-0 beat is taken, because the input unit already
+samples ``occ_start`` at the ``clk`` edge at which ``s_axis_tready`` rises,
+when no beat is taken, and flags it as STRAY_OCC.
+No request is sent while ``rst_n`` is low.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 62 20
@@ -68,7 +80,7 @@ no beat can be accepted while the core is in reset.
        first cycle after that reset. The last beat is then held and the core
        is reset under it, with ``rst_n`` falling between two ``clk`` edges.
        Bit-exact and AXI4-Stream stable.
-     - 999,242
+     - 999,231
    * - ``core_reset``
      - A DROP_COUNT read of 7 meeting a core reset at 48 phases of
        ``rst_n``, 1.3 ns apart from the read's setup edge, which must return
@@ -79,7 +91,7 @@ no beat can be accepted while the core is in reset.
        accepted and still capturing past its first capture write). The
        occasion after the transform reset plays the boundary case and is
        compared bit for bit.
-     - 2,069,917
+     - 2,069,894
    * - ``stale_capture``
      - The first occasion's last beat is held, so it keeps the buffers.
        Three requests follow, each accepted and then dropped at its first
@@ -125,7 +137,7 @@ no beat can be accepted while the core is in reset.
        1, events of the other antennas at every edge at which antenna 0's
        HB2 output can fall, and each reset alone in mid-traffic with a read
        in the first ``pclk`` cycle after it.
-     - 43,877
+     - 43,866
    * - ``capture_schedule``
      - Noise of amplitude 9,000 on every antenna from the core reset, each
        beat a hash of its frame and antenna that the model repeats. SEQ_OFFSET
@@ -134,8 +146,10 @@ no beat can be accepted while the core is in reset.
        reset started. Every antenna's spectrum must be that of outputs 44 to
        1,067 of the new schedule, bit for bit. The core is then reset with
        the last beat offered and ``m_axis_tready`` high, so that beat must
-       not be accepted, and ``occ_start`` is sent in the first frame after
-       the reset. The spectra are checked on 3,359 of the 3,360 beats.
+       not be accepted, and ``occ_start`` is sent with the first tag-0 beat
+       that ``s_axis_tready`` takes after the reset, where it must be dropped
+       because the configuration has not yet arrived. The spectra are checked
+       on 3,359 of the 3,360 beats.
      - 1,011,985
    * - ``capture_loss``
      - The workload input with SEQ_OFFSET 1,632 (``m0 = 28``), with zero

@@ -236,6 +236,12 @@ module prach_tb;
     reg     level_antenna0 = 1'b0;
     reg     square_wave = 1'b0;
     reg     silent_until_start = 1'b0;
+
+    // Beat held on the bus until s_axis_tready takes it
+    reg     beat_held = 1'b0;
+    reg     held_request = 1'b0;
+    reg     held_processed = 1'b0;
+    integer held_tag = 0;
     reg [7:0] alternating = 8'd0;
     longint alternating_from [0:7];
     longint alternating_to [0:7];
@@ -517,16 +523,46 @@ module prach_tb;
         return {sample_q[15:0], sample_i[15:0]};
     endfunction
 
+    // Record the times of a transfer on the sample stream
+    task automatic record_transfer(input integer tag, input reg processed);
+        if (tag == 0 && frame_number >= 0 && frame_number < OVERLOAD_FRAMES)
+            frame_accept_ps[frame_number] = now_ps() + clk_low_ps;
+        if (processed && frame_number == pulse_frame && pulse_antennas[tag % 8]) begin
+            beat_accept_ps[tag % 8] = now_ps() + clk_low_ps;
+            beat_accept_frame[tag % 8] = frame_number;
+        end
+        if (tag == 7 && frame_index == last_sequence_frame)
+            last_sample_cycle = cycle;
+    endtask
+
     // Input source
+    // While rst_n is low the source runs on, as a down-converter outside the core reset would. Once rst_n
+    // is high, a beat offered while s_axis_tready is low stays on the bus unchanged until a cycle in which
+    // s_axis_tready is high, and occ_start is raised only in that cycle, because the input unit already
+    // samples occ_start at the edge at which s_axis_tready rises, when no beat is taken, and flags it stray.
     task automatic drive_input;
         reg ready;
+        reg accept;
         reg valid;
         reg request;
         reg processed;
         reg [31:0] data;
         integer tag;
         ready = s_axis_tready;
-        if (!ready)
+
+        // Keep a held beat until it is taken
+        if (beat_held) begin
+            if (!ready)
+                return;
+            beat_held = 1'b0;
+            occ_start = held_request;
+            record_transfer(held_tag, held_processed);
+            return;
+        end
+
+        // Count every beat from the release on as taken, since it is held until it is
+        accept = ready || rst_n;
+        if (!accept)
             frame_number = -1;
         if (position == 0) begin
             frame_index = frame_index + 1;
@@ -544,8 +580,8 @@ module prach_tb;
 
             // Count processed frames
             frame_idle = 8;
-            frame_processed = ready;
-            if (ready) begin
+            frame_processed = accept;
+            if (accept) begin
                 frame_number = frame_number + 1;
                 if (frame_number == pulse_frame)
                     frame_idle = pulse_idle;
@@ -578,18 +614,18 @@ module prach_tb;
             request = 1'b1;
         if (fault == FAULT_STRAY_IDLE && position == 8)
             request = 1'b1;
-        if (position == 0 && occasion_requests > 0 && ready) begin
+        if (position == 0 && occasion_requests > 0 && accept && rst_n) begin
             request = 1'b1;
             occasion_requests = occasion_requests - 1;
             frame_index = 0;
             silent_until_start = 1'b0;
         end
-        if (position == 0 && ready && request_frame >= 0 && frame_number == request_frame) begin
+        if (position == 0 && accept && rst_n && request_frame >= 0 && frame_number == request_frame) begin
             request = 1'b1;
             frame_index = 0;
         end
 
-        processed = frame_processed && ready && frame_number >= 0;
+        processed = frame_processed && accept && frame_number >= 0;
         data = 32'd0;
         if (valid) begin
             case (source_mode)
@@ -605,15 +641,16 @@ module prach_tb;
         s_axis_tdata = data;
         occ_start = request;
 
-        // Record accept times
-        if (valid && ready && tag == 0 && frame_number >= 0 && frame_number < OVERLOAD_FRAMES)
-            frame_accept_ps[frame_number] = now_ps() + clk_low_ps;
-        if (valid && processed && frame_number == pulse_frame && pulse_antennas[tag % 8]) begin
-            beat_accept_ps[tag % 8] = now_ps() + clk_low_ps;
-            beat_accept_frame[tag % 8] = frame_number;
+        // Hold a beat that s_axis_tready does not take
+        if (valid && rst_n && !ready) begin
+            beat_held = 1'b1;
+            held_request = request;
+            held_processed = processed;
+            held_tag = tag;
+            occ_start = 1'b0;
+        end else if (valid && ready) begin
+            record_transfer(tag, processed);
         end
-        if (valid && ready && tag == 7 && frame_index == last_sequence_frame)
-            last_sample_cycle = cycle;
 
         if (position == 0)
             -> frame_event;
@@ -845,6 +882,20 @@ module prach_tb;
         drive_input();
         if (monitors_on)
             watch_output();
+    end
+
+    // Check that the source keeps a beat that s_axis_tready has not taken
+    reg        input_waiting = 1'b0;
+    reg [31:0] waiting_data = 32'd0;
+    reg [2:0]  waiting_user = 3'd0;
+
+    always @(posedge clk) begin
+        if (rst_n && input_waiting && (!s_axis_tvalid || s_axis_tdata !== waiting_data || s_axis_tuser !== waiting_user))
+            fail($sformatf("sample beat tuser %0d tdata 0x%08h withdrawn or changed before s_axis_tready took it",
+                           waiting_user, waiting_data));
+        input_waiting = rst_n && s_axis_tvalid && !s_axis_tready;
+        waiting_data = s_axis_tdata;
+        waiting_user = s_axis_tuser;
     end
 
     // Every clk edge that samples rst_n low must see m_axis_tvalid low
