@@ -22,8 +22,12 @@ input samples, the least SEQ_OFFSET of 1,248, the FFT's bin placement, the
 output bin order (finding R1), the capture window and the cyclic prefix
 (finding R2), saturation without wrap, the capture rule (an antenna that
 lacks an output from ``m0`` on stores the next one in its place), outputs of
-an earlier schedule left out of the capture, and the committed case files. Each
-check is also fed a deliberately wrong input and must report a failure.
+an earlier schedule left out of the capture, the CIC dump after a lost frame
+(equal to the 37-bit steps, and different from exact integers that never
+wrap), the reach of input before a restart into the outputs after a lost beat
+(outputs 29 to 52 of antenna 7 when output 28 is lost, and none when that
+input is zero), and the committed case files. Each check is also fed a
+deliberately wrong input and must report a failure.
 
 The generator also writes the boundary case. Each antenna repeats a 48-frame
 pattern, a level with two offsets, through a zero frequency word. The pattern
@@ -107,11 +111,11 @@ No request is sent while ``rst_n`` is low.
        capture write, while that schedule's output ``m0`` is still leaving
        the decimator. It must be accepted (DROP_COUNT unchanged 20 frames
        later) and dropped at its own first capture write.
-     - 2,062,660
+     - 2,062,649
    * - ``framing``
      - Tag errors, short frames and stray ``occ_start``, with the sticky
        status bits and realignment.
-     - 2,793
+     - 2,804
    * - ``occasions``
      - Requests before the configuration is valid, with no channel enabled,
        early and repeated during capture, drops nine cycles apart, counters.
@@ -119,7 +123,7 @@ No request is sent while ``rst_n`` is low.
    * - ``config``
      - Register reset values, read-only and unmapped addresses, refused
        frequency words and offsets, transfer status bits.
-     - 3,390
+     - 3,401
    * - ``overload``
      - The model's overload case: 8,900 frames with an occasion start on
        frame 1,030. OVERLOAD is polled throughout, compared with the model

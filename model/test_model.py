@@ -392,6 +392,69 @@ def check_schedule(outputs):
         "matches the trace" if same else "differs", late, missing)
 
 
+def unwrapped_dumps(x, count):
+    """CIC dumps from exact integers that never wrap, for the bad-input test of the lost dump."""
+    value = np.asarray(x).astype(object)
+    for _ in range(model.CIC_ORDER):
+        value = np.cumsum(value)
+    value = value[np.mod(count, model.CIC_RATIO) == model.CIC_RATIO - 1]
+    for _ in range(model.CIC_ORDER):
+        value = value - np.concatenate([[0], value[:-1]])
+    rounded = np.array([(int(v) + (1 << 16)) >> 17 for v in value])
+    return None, model.saturate(rounded, 20)
+
+
+def check_lost_dump(dumps):
+    rng = np.random.default_rng(9)
+    frames = model.output_frame(30) + 1
+    x = rng.integers(-(1 << 17), 1 << 17, frames)
+    count = model.decimation_counts(frames, [0])
+    keep = np.ones(frames, bool)
+    keep[model.output_frame(28)] = False
+    kept = np.nonzero(keep)[0]
+
+    # Step the CIC sample by sample over the kept frames
+    state = model.CicState()
+    reference = []
+    for n in kept:
+        output = model.cic_step(state, int(x[n]), count[n] % model.CIC_RATIO == model.CIC_RATIO - 1)
+        if output is not None:
+            reference.append(output)
+    _, values = dumps(x[kept], count[kept])
+    differ = [k for k, (a, b) in enumerate(zip(values.tolist(), reference)) if a != b]
+    passed = len(values) == len(reference) == 4 * 31 - 1 and not differ
+    return passed, "%d dumps, the one after the lost frame %d, %s" % (
+        len(reference), reference[4 * 28 + 3], "every dump equals the 37-bit steps" if not differ else
+        "dumps %s differ from the 37-bit steps" % differ[:4])
+
+
+def check_loss_history(outputs):
+    rng = np.random.default_rng(7)
+    lead = 37
+    frames = lead + model.output_frame(60) + 1
+    i = rng.integers(-9000, 9001, (model.ANTENNAS, frames))
+    q = rng.integers(-9000, 9001, (model.ANTENNAS, frames))
+    lost = model.output_frame(28)
+
+    # Zeros before the restart give the outputs of a restart on frame 0
+    quiet_i = i.copy()
+    quiet_q = q.copy()
+    quiet_i[:, :lead] = 0
+    quiet_q[:, :lead] = 0
+    quiet, _, _ = outputs(quiet_i, quiet_q, lead, 20000, [(lead + lost, 7)])
+    first, _, _ = outputs(i[:, lead:], q[:, lead:], 0, 20000, [(lost, 7)])
+    same = np.array_equal(quiet, first)
+
+    # Earlier input reaches antenna 7 through the dump after its lost beat
+    noisy, _, _ = outputs(i, q, lead, 20000, [(lead + lost, 7)])
+    settled = np.array_equal(noisy[:7, 24:], first[:7, 24:]) and np.array_equal(noisy[7, 24:28], first[7, 24:28])
+    reached = np.nonzero(noisy[7, 29:60] != first[7, 29:60])[0] + 29
+    passed = same and settled and len(reached) > 0
+    return passed, "zeros before the restart %s, earlier input changes antenna 7 outputs %s only" % (
+        "match a restart on frame 0" if same else "differ from a restart on frame 0",
+        "%d to %d" % (reached[0], reached[-1]) if len(reached) else "none")
+
+
 class ModelTest(unittest.TestCase):
     def report(self, name, result):
         passed, figure = result
@@ -479,6 +542,12 @@ class ModelTest(unittest.TestCase):
     def test_19_schedule(self):
         self.report("schedule", check_schedule(model.schedule_outputs))
 
+    def test_20_lost_dump(self):
+        self.report("lost dump", check_lost_dump(model.cic_dumps))
+
+    def test_21_loss_history(self):
+        self.report("loss history", check_loss_history(model.schedule_outputs))
+
     def test_17_bad_inputs(self):
         real, imag = workload_transform()
         wrong_order = model.spectrum(real, imag, order=np.arange(model.SUBCARRIERS))
@@ -504,6 +573,10 @@ class ModelTest(unittest.TestCase):
             ("capture rule", check_capture_rule(lambda y, offset, present: model.capture(y, offset))),
             ("schedule", check_schedule(lambda i, q, restart, word, lost=():
                                         model.schedule_outputs(i, q, restart, word))),
+            ("lost dump", check_lost_dump(unwrapped_dumps)),
+            ("loss history", check_loss_history(lambda i, q, restart, word, lost:
+                                                model.schedule_outputs(i[:, restart:], q[:, restart:], 0, word,
+                                                                       [(frame - restart, antenna) for frame, antenna in lost]))),
         ]
         missed = [name for name, (passed, _) in bad if passed]
         print("%-14s %s: %d of %d checks reject their bad input%s" % (
