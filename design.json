@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 36,
+    "seconds": 34,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
