@@ -22,8 +22,12 @@ input samples, the least SEQ_OFFSET of 1,248, the FFT's bin placement, the
 output bin order (finding R1), the capture window and the cyclic prefix
 (finding R2), saturation without wrap, the capture rule (an antenna that
 lacks an output from ``m0`` on stores the next one in its place), outputs of
-an earlier schedule left out of the capture, and the committed case files. Each
-check is also fed a deliberately wrong input and must report a failure.
+an earlier schedule left out of the capture, the CIC dump after a lost frame
+(equal to the 37-bit steps, and different from exact integers that never
+wrap), the reach of input before a restart into the outputs after a lost beat
+(outputs 29 to 52 of antenna 7 when output 28 is lost, and none when that
+input is zero), and the committed case files. Each check is also fed a
+deliberately wrong input and must report a failure.
 
 The generator also writes the boundary case. Each antenna repeats a 48-frame
 pattern, a level with two offsets, through a zero frequency word. The pattern
@@ -48,6 +52,18 @@ that samples ``rst_n`` low must see ``m_axis_tvalid`` low, as the AMBA
 AXI4-Stream Protocol Specification requires during reset (section 2.7.2), so
 no beat can be accepted while the core is in reset.
 
+The input source runs on while ``rst_n`` is low, as a down-converter outside
+the core reset would, so beats offered in the first cycles of a reset are
+taken and lost as the interface specification describes. Once ``rst_n`` is
+high, a beat offered while ``s_axis_tready`` is low stays on the bus with
+``s_axis_tvalid``, ``s_axis_tdata`` and ``s_axis_tuser`` unchanged until
+``s_axis_tready`` takes it, and the bench fails if it changes. An
+``occ_start`` meant for the first frame after a reset is raised only in the
+cycle in which its tag-0 beat is taken, because the input unit already
+samples ``occ_start`` at the ``clk`` edge at which ``s_axis_tready`` rises,
+when no beat is taken, and flags it as STRAY_OCC.
+No request is sent while ``rst_n`` is low.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 62 20
@@ -68,7 +84,7 @@ no beat can be accepted while the core is in reset.
        first cycle after that reset. The last beat is then held and the core
        is reset under it, with ``rst_n`` falling between two ``clk`` edges.
        Bit-exact and AXI4-Stream stable.
-     - 999,242
+     - 999,231
    * - ``core_reset``
      - A DROP_COUNT read of 7 meeting a core reset at 48 phases of
        ``rst_n``, 1.3 ns apart from the read's setup edge, which must return
@@ -79,7 +95,7 @@ no beat can be accepted while the core is in reset.
        accepted and still capturing past its first capture write). The
        occasion after the transform reset plays the boundary case and is
        compared bit for bit.
-     - 2,069,917
+     - 2,069,894
    * - ``stale_capture``
      - The first occasion's last beat is held, so it keeps the buffers.
        Three requests follow, each accepted and then dropped at its first
@@ -95,11 +111,11 @@ no beat can be accepted while the core is in reset.
        capture write, while that schedule's output ``m0`` is still leaving
        the decimator. It must be accepted (DROP_COUNT unchanged 20 frames
        later) and dropped at its own first capture write.
-     - 2,062,660
+     - 2,062,649
    * - ``framing``
      - Tag errors, short frames and stray ``occ_start``, with the sticky
        status bits and realignment.
-     - 2,793
+     - 2,804
    * - ``occasions``
      - Requests before the configuration is valid, with no channel enabled,
        early and repeated during capture, drops nine cycles apart, counters.
@@ -107,7 +123,7 @@ no beat can be accepted while the core is in reset.
    * - ``config``
      - Register reset values, read-only and unmapped addresses, refused
        frequency words and offsets, transfer status bits.
-     - 3,390
+     - 3,401
    * - ``overload``
      - The model's overload case: 8,900 frames with an occasion start on
        frame 1,030. OVERLOAD is polled throughout, compared with the model
@@ -125,7 +141,7 @@ no beat can be accepted while the core is in reset.
        1, events of the other antennas at every edge at which antenna 0's
        HB2 output can fall, and each reset alone in mid-traffic with a read
        in the first ``pclk`` cycle after it.
-     - 43,877
+     - 43,866
    * - ``capture_schedule``
      - Noise of amplitude 9,000 on every antenna from the core reset, each
        beat a hash of its frame and antenna that the model repeats. SEQ_OFFSET
@@ -134,17 +150,22 @@ no beat can be accepted while the core is in reset.
        reset started. Every antenna's spectrum must be that of outputs 44 to
        1,067 of the new schedule, bit for bit. The core is then reset with
        the last beat offered and ``m_axis_tready`` high, so that beat must
-       not be accepted, and ``occ_start`` is sent in the first frame after
-       the reset. The spectra are checked on 3,359 of the 3,360 beats.
+       not be accepted, and ``occ_start`` is sent with the first tag-0 beat
+       that ``s_axis_tready`` takes after the reset, where it must be dropped
+       because the configuration has not yet arrived. The spectra are checked
+       on 3,359 of the 3,360 beats.
      - 1,011,985
    * - ``capture_loss``
-     - The workload input with SEQ_OFFSET 1,632 (``m0 = 28``). On frame
-       2,783, which completes output 28, the eighth beat carries tag 1, so
-       antenna 7 loses that frame and must store outputs 29 to 1,052. The
-       occasion must end within 200,000 cycles of its last sequence sample,
-       every spectrum must match the model bit for bit, and the next
-       ``occ_start`` must be accepted.
-     - 958,556
+     - The workload input with SEQ_OFFSET 1,632 (``m0 = 28``), with zero
+       input before the occasion start. On frame 2,783, which completes
+       output 28, the eighth beat carries tag 1, so antenna 7 loses that
+       frame and must store outputs 29 to 1,052. The occasion must end within
+       200,000 cycles of its last sequence sample, every spectrum must match
+       the model bit for bit, and the next ``occ_start`` must be accepted.
+       The dump after the lost beat closes an interval of 48 frames, so its
+       comb output depends on every sample since the core reset, and the
+       zero input keeps that history equal to the model's.
+     - 959,861
    * - ``overload_reset``
      - Every antenna at a level whose transient after an occasion start
        off the CIC schedule puts CIC outputs near full scale into the HB1
