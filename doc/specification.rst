@@ -21,9 +21,8 @@ buffer. Where this page describes one channel ``c``, the second is identical.
 Ports, stream rules and registers are given in the interface specification,
 and what the chip must provide is given in the integration notes.
 
-Revision 1 adds an overload flag per antenna (see overload flags below). It
-is made as an ECO on the released routed database, and INFO reports the
-revision.
+Revision 1 adds an overload flag per antenna (see overload flags below), and
+INFO reports the revision.
 
 
 Rates and cycle budget
@@ -794,10 +793,10 @@ full pass to GDS (runs place-6 and cts-1 and the routing and sign-off runs
 after them) was built. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
-Revision 1 (the overload flags) leaves the frozen RTL and scripts as they
-are, so that ``make`` still rebuilds the released database. Its RTL, model
-and testbench changes are a patch in ``eco/`` that ``make`` applies to a
-copy, and the ECO places the new logic on the released routed database.
+Revision 1 (the overload flags) and the later fixes of the capture start,
+the counter crossing and the stream reset changed the RTL with reasons from
+failing tests. The block is implemented from synthesis of that RTL with the
+same scripts and outline.
 
 The outline that the 53% starting utilization gave for that netlist is
 fixed with it: die 319.788 x 250.830 um, 80,212 um^2 (core 315.468 x

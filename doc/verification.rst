@@ -211,21 +211,13 @@ bit-exact with a drain of 105,795 cycles, which covers finding R3.
 
 Revision 1 adds the runs ``overload``, ``overload_crossing`` and
 ``overload_reset``, and the other runs also compare the OVERLOAD of their
-occasions with the case files and read REVISION 1 in INFO. The bench reads its
-case files from the ``tests/cases`` folder beside its own ``tb`` folder, so it
-also runs on the patched copy that ``make overload-tree`` writes under
-``build/``. The ``overload_crossing`` run found the interface specification
+occasions with the case files and read REVISION 1 in INFO. The
+``overload_crossing`` run found the interface specification
 wrong about the first read after ``presetn`` rises, which it gave as 1 for an
 antenna that overloads on every frame. The RTL returns 0 in that read, as it
 does for bits 3:0, and sets the bit one ``pclk`` cycle later, so the
 specification now states that behaviour and the run expects 0 and then 1.
 
-On the patched copy of revision 1 (``make overload-function``) the ten runs
-pass and take 54.7 s of simulation on a machine loaded to about twice its
-cores, of which the three overload runs take about 2 s. Coverage is 99.8% of
-lines and 99.4% of branches, with the same points not reached as on the
-release. With ``NCH = 2`` the workload and the three overload runs pass, and
-the drain is again 105,795 cycles.
 
 Mutants
 =======
