@@ -62,7 +62,9 @@ high, a beat offered while ``s_axis_tready`` is low stays on the bus with
 cycle in which its tag-0 beat is taken, because the input unit already
 samples ``occ_start`` at the ``clk`` edge at which ``s_axis_tready`` rises,
 when no beat is taken, and flags it as STRAY_OCC.
-No request is sent while ``rst_n`` is low.
+No request is sent while ``rst_n`` is low. After every core reset that a run
+releases, ``s_axis_tready`` must rise with exactly the (``NCH`` + 7)th
+``clk`` edge that samples ``rst_n`` high.
 
 .. list-table::
    :header-rows: 1

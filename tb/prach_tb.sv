@@ -258,6 +258,7 @@ module prach_tb;
     reg     check_release = 1'b0;
     longint reset_beat = -1;
     integer reset_edges = 0;
+    integer release_edges = 0;
     integer reset_valid_edges = 0;
 
     // Output sink state
@@ -873,9 +874,12 @@ module prach_tb;
         if (check_release && rst_n) begin
             if (cycle - released_cycle <= 2 && s_axis_tready)
                 fail($sformatf("s_axis_tready high %0d cycles after the core reset was released", cycle - released_cycle));
-            if (s_axis_tready)
+            if (s_axis_tready) begin
                 check_release = 1'b0;
-            else if (cycle - released_cycle > 16)
+                if (release_edges != nch + 7)
+                    fail($sformatf("s_axis_tready rose with clk edge %0d that samples rst_n high, expected edge %0d (NCH + 7)",
+                                   release_edges, nch + 7));
+            end else if (cycle - released_cycle > 16)
                 fail("s_axis_tready still low 16 cycles after the core reset was released");
         end
 
@@ -900,6 +904,7 @@ module prach_tb;
 
     // Every clk edge that samples rst_n low must see m_axis_tvalid low
     always @(posedge clk) begin
+        release_edges = rst_n ? release_edges + 1 : 0;
         if (!rst_n) begin
             reset_edges = reset_edges + 1;
             if (monitors_on && m_axis_tvalid) begin
