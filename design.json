@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 34,
+    "seconds": 35,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

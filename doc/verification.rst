@@ -241,7 +241,7 @@ error far from a rounding boundary. The boundary occasion of ``core_reset``
 brings every stage to its boundary, and the mutant then lowers bin 419 of all
 eight antennas by one.
 
-Four survivors were examined, and none can be caught from the ports within
+Three survivors were examined, and none can be caught from the ports within
 the specification:
 
 .. list-table::
@@ -260,13 +260,15 @@ the specification:
        them when ``out_valid`` is set. HB1 reads the antenna and tag only with
        ``out_valid``. The equivalence is proved formally, as described
        below.
-   * - ``prach_reset_fanout.v``: the back-end reset stuck inactive
-     - The FFT engine that misses the reset finishes its transform within
-       41,120 cycles. The buffer ownership multiplexer is in the control
-       unit, which does reset, so the stale engine's writes reach no buffer.
    * - ``prach_halfband.v``: one HB1 delay line not flushed in reset
      - Stored outputs depend only on samples after the occasion restart, so
        the delay line's old content never reaches the output.
+
+The back-end reset stuck inactive (``back_q`` stuck at 1) is caught. It also
+releases the output unit, the front end and the input two ``clk`` edges early,
+so ``s_axis_tready`` rises with edge 6 that samples ``rst_n`` high instead of
+edge 8 at ``NCH = 1``, and the bench checks that edge after every core reset
+it releases.
 
 The CIC survivor is proved equivalent with ``make formal``, which takes about
 4 s. The check copies ``rtl/prach_cic.v`` twice, applies the mutation to one
@@ -285,6 +287,40 @@ on, because no run reset the core while the lines held large values.
 ``overload_reset`` was added for it and catches it, since in the model the old
 content drives HB2 of that antenna to full scale on frame 1,054 after the
 reset.
+
+On the RTL with the schedule tag, the capture start rule, the counter
+crossing under a set acknowledge and the gated ``m_axis_tvalid``
+(``signoff --only lock,design,bench,coverage,mutants``), every run passes and
+the twelve runs take 35.0 s of simulation. Coverage is 99.9% of lines (1,286
+of 1,287) and 99.7% of branches (663 of 665). The points not reached are the
+negative saturation of the CIC output and the default arm of the twiddle
+table. The bench catches 30 of 30 mutants and 20 of 20 in control logic, and
+three more were proved equivalent. With ``--seed 2`` it catches 26 of 30 and
+18 of 20. None of those six survivors lies in the schedule tag, the capture
+start rule, the counter crossing or the ``m_axis_tvalid`` gate, and they
+have not been examined further:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Survivor (``--seed 2``)
+     - Remark
+   * - ``prach_output.v``: ``read_channel`` stuck at 0
+     - At ``NCH = 1`` no spectrum of channel 1 is read, so only the
+       two-channel bench can see it.
+   * - ``prach_halfband.v``: HB2 ``digit`` reset to 2
+     - Every job sets ``digit`` to 0 when it starts.
+   * - ``prach_cdc_status.v``: bit 3 of the overload hold count inverted
+     - Not examined.
+   * - ``prach_shifter.v``: bit 1 of ``product_plus`` stuck at 0
+     - A 34-bit sum off by 2 before a rounding by 15 bits.
+   * - ``prach_cdc_config.v``: ``hold_q`` loaded in every ``pclk`` cycle
+     - Shows only when a write made during a transfer is applied by an
+       occasion start before the next transfer.
+   * - ``prach_cic.v``: the integrator stages' select with its reset
+       condition inverted
+     - Not examined.
 
 Own checks
 ==========
