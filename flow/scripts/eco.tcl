@@ -157,8 +157,14 @@ foreach name [lsort [array names changed]] {
 }
 puts "ECO: $new_cells new cells, [array size changed] nets changed, $touched wires destroyed"
 
-# Route the changed nets
-global_route -end_incremental -congestion_report_file $report_dir/congestion_$stage.rpt
+# Route the changed nets, then every net again
+# The incremental route of the third round on signoff-9's 6_eco2 ended with
+# overflow (GRT-0116) after the two rounds before it had routed every signal
+# net again, as the incremental route after repair did in run cts-4. The
+# incremental route is let end with congestion, and the full route that
+# follows gives detailed routing its guides and fails on any overflow.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_${stage}_incremental.rpt
+global_route -congestion_report_file $report_dir/congestion_$stage.rpt -verbose
 
 # Route in detail
 # A router run on a routed block has stopped on a pin without access
