@@ -11,14 +11,18 @@ carries, and the test or run that covers it. A second review of the occasion
 control, the port timing and the counter crossing found four more cases, and
 a review of the first routed clock tree found four more. They are listed
 after the first, with one case that was found by reasoning and then tested.
-A review of the overload-flag ECO (revision 1) found five more, listed last
-with one case that the model's tests showed.
+A review of the overload-flag ECO (revision 1) found five more, with one
+case that the model's tests showed. Four failing cases of release 1.3 are
+listed last. Their fixes change the capture rule, the counter crossing and
+the stream reset, and the block is laid out again from synthesis with
+revision 1 in its RTL.
 
 Names in code type are runs of the testbench. ``nch2`` is the workload run
 against a build with ``NCH = 2``. ``overload`` is the directed run of
 revision 1's overload case (``tests/cases/overload_table.hex`` and
-``overload_expected.hex`` of the patched copy), which reads and clears
-OVERLOAD at four checkpoints. Revision 1's entries were run in signoff-8.
+``overload_expected.hex``), which reads and clears OVERLOAD at four
+checkpoints. Revision 1's entries were run in signoff-8 on the ECO database
+of release 1.3, and R25 and R26 concern that ECO alone.
 
 
 First review
@@ -389,3 +393,71 @@ scripts.
      - The model's transient and overload tests, and ``overload``, whose
        CIC and HB1 flags come only from such a start, in the bench and in
        gate-level simulation of the ECO netlist (signoff-8)
+
+
+Release 1.3
+===========
+
+These cases were worked through release 1.3's RTL. The fixes are in the RTL
+from which the block is now implemented.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28
+     - An occasion accepted 43 frames after the frame that completes output
+       m0 of the running schedule starts antennas on that schedule's output
+       m0, which leaves the decimator up to 595 cycles after its frame and
+       still carries index m0, so their spectra are wrong from the first
+       beat. A request 200 to 560 cycles after a dropped occasion's first
+       capture write is dropped at once on the dropped occasion's outputs.
+     - serious
+     - Every decimator output carries a one-bit schedule tag that inverts at
+       each restart, and capture takes only outputs whose tag is that of the
+       accepted occasion. Restarts are at least 96 frames apart, so the tag
+       cannot alias.
+     - ``capture_schedule`` (spectra bit-exact), ``stale_capture`` (a
+       request 45 frames after a first capture write is accepted and
+       decided at its own first write), both failing on release 1.3
+       (CI on 60e07d3)
+   * - R29
+     - An antenna that loses the frame of output m0 makes no output m0, never
+       starts, and holds the capture for ever: BUSY stays set, OCC_COUNT
+       stays 0 and every later request is dropped until a core reset.
+     - serious
+     - An antenna starts at its first output of the schedule whose index is
+       m0 or more and stores 1,024 outputs, so each missing output moves
+       its window one output later. The model stores the same.
+     - ``capture_loss`` (the occasion ends within the drain limit with
+       exact spectra, and the next one is accepted), failing on release
+       1.3 (CI on 60e07d3)
+   * - R30
+     - A counter read whose synchronized acknowledge reaches the APB half as
+       the core reset clears the acknowledge flop: the held counts load again
+       with the cleared counters while the APB half samples them, and the
+       read ends with OKAY and a count that the counter never held.
+     - serious
+     - After a core reset the counter crossing serves no request until it
+       has seen the request low, so the held counts never change while the
+       APB half's synchronized acknowledge is set.
+     - The counter crossing's unit testbench (``make unit-counter``), which
+       fails on release 1.3, and ``core_reset`` (a DROP_COUNT read against
+       48 phases of ``rst_n``) (CI on 60e07d3)
+   * - R31
+     - ``m_axis_tvalid`` stays high for three ``clk`` edges that sample
+       ``rst_n`` low, since the skid buffer's valid flops clear only after
+       the reset synchronizer and the fan-out register, while AXI4-Stream
+       asks for TVALID low during reset.
+     - minor
+     - ``m_axis_tvalid`` is the valid flop gated by the ``rst_n`` pin, so it
+       is low at every edge that samples the pin low.
+     - Every run checks ``m_axis_tvalid`` at each edge that samples
+       ``rst_n`` low; ``backpressure`` resets the core under a held beat
+       and ``capture_schedule`` under one being accepted, and both fail on
+       release 1.3 (CI on 60e07d3)
