@@ -47,7 +47,7 @@ endef
 eco: final
 	$(call extract_spef,$(PRACH_BUILD)/6_final.odb,$(ECO_SPEF_DIR))
 	cd $(PRACH_ROOT) && FLOW_THREADS=$(ROUTE_THREADS) ECO_EDITS=$(ECO_EDITS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-		flow/stage.sh 6_eco flow/scripts/eco.tcl $(PRACH_BUILD)/6_final.odb $(PRACH_BUILD)/6_eco.odb flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/useful_skew.tcl $(ECO_EDITS)
+		flow/stage.sh 6_eco flow/scripts/eco.tcl $(PRACH_BUILD)/6_final.odb $(PRACH_BUILD)/6_eco.odb flow/scripts/eco_route.tcl flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/useful_skew.tcl $(ECO_EDITS)
 
 # Second ECO round on the first round's routed result
 # The first round times the nets that it changes without their wires, so
@@ -57,7 +57,7 @@ ECO2_SPEF_DIR ?= $(PRACH_ROOT)/build/eco2_spef
 eco2: eco
 	$(call extract_spef,$(PRACH_BUILD)/6_eco.odb,$(ECO2_SPEF_DIR))
 	cd $(PRACH_ROOT) && FLOW_THREADS=$(ROUTE_THREADS) ECO_EDITS=flow/scripts/eco_hold.tcl ECO_SPEF_DIR=$(ECO2_SPEF_DIR) \
-		flow/stage.sh 6_eco2 flow/scripts/eco.tcl $(PRACH_BUILD)/6_eco.odb $(PRACH_BUILD)/6_eco2.odb flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/eco_hold.tcl flow/scripts/useful_skew.tcl
+		flow/stage.sh 6_eco2 flow/scripts/eco.tcl $(PRACH_BUILD)/6_eco.odb $(PRACH_BUILD)/6_eco2.odb flow/scripts/eco_route.tcl flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/eco_hold.tcl flow/scripts/useful_skew.tcl
 
 # Third ECO round on the second round's routed result
 # The second round's own routing moves wires of nets that it never edited
@@ -68,7 +68,7 @@ ECO3_SPEF_DIR ?= $(PRACH_ROOT)/build/eco3_spef
 eco3: eco2
 	$(call extract_spef,$(PRACH_BUILD)/6_eco2.odb,$(ECO3_SPEF_DIR))
 	cd $(PRACH_ROOT) && FLOW_THREADS=$(ROUTE_THREADS) ECO_EDITS=flow/scripts/eco_margin.tcl ECO_SPEF_DIR=$(ECO3_SPEF_DIR) \
-		flow/stage.sh 6_eco3 flow/scripts/eco.tcl $(PRACH_BUILD)/6_eco2.odb $(PRACH_BUILD)/6_eco3.odb flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/eco_margin.tcl flow/scripts/eco_hold.tcl flow/scripts/useful_skew.tcl
+		flow/stage.sh 6_eco3 flow/scripts/eco.tcl $(PRACH_BUILD)/6_eco2.odb $(PRACH_BUILD)/6_eco3.odb flow/scripts/eco_route.tcl flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/eco_margin.tcl flow/scripts/eco_hold.tcl flow/scripts/useful_skew.tcl
 
 # Hand-off views
 # They are written from the third ECO round's database, or from another

@@ -157,55 +157,79 @@ foreach name [lsort [array names changed]] {
 }
 puts "ECO: $new_cells new cells, [array size changed] nets changed, $touched wires destroyed"
 
-# Route the changed nets, then every net again
-# The incremental route of the third round on signoff-9's 6_eco2 ended with
-# overflow (GRT-0116) after the two rounds before it had routed every signal
-# net again, as the incremental route after repair did in run cts-4. The
-# incremental route is let end with congestion, and the full route that
-# follows gives detailed routing its guides and fails on any overflow.
+# Route the changed nets
+# The incremental route is let end with congestion, so that its result can
+# be judged here. Where it leaves overflow (GRT-0115), as the third round on
+# signoff-9's 6_eco2 did after two rounds that had routed every signal net
+# again, every net is routed globally again, and that route fails on any
+# overflow. Otherwise the guides of unchanged nets stay as they were.
+utl::teeStringBegin
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_${stage}_incremental.rpt
-global_route -congestion_report_file $report_dir/congestion_$stage.rpt -verbose
-
-# Route in detail
-# A router run on a routed block has stopped on a pin without access
-# (DRT-1231) on nets that the edit never touched. The retry then destroys
-# every signal wire and routes again from the kept guides.
-if {[catch {detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1} message]} {
-    puts "ECO: detailed routing stopped ($message), routing every signal net again"
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
-}
-set antenna_nets [check_antennas -report_file $report_dir/${stage}_antennas.rpt]
-for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
-    repair_antennas -iterations 3
-    detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
-    set antenna_nets [check_antennas -report_file $report_dir/${stage}_antennas.rpt]
-}
-puts "Antenna violations after the ECO: $antenna_nets nets"
-if {![design_is_routed]} {
-    error "the design has unrouted nets after the ECO"
+set grt_messages [utl::teeStringEnd]
+if {[string match *GRT-0115* $grt_messages]} {
+    puts "ECO: the incremental global route left overflow, routing every net globally again"
+    global_route -congestion_report_file $report_dir/congestion_$stage.rpt -verbose
+} else {
+    puts "ECO: the incremental global route left no overflow"
 }
 
-# Fill again and connect the supplies
-source flow/scripts/fill.tcl
-source flow/scripts/names.tcl
-separate_net_names $block
-
-# The routed result is judged on extracted parasitics by sign-off. A
-# global-route estimate here would time the rebuilt clock nets far from
-# their wires (hold read -111 ps on it where the round had left +8 ps).
-report_design_area
-
+# Route in detail in a session of its own
+# A router run on a routed block can stop on a pin without an access point
+# (DRT-1231) on a net that the edit never touched: signoff-9's first two
+# rounds stopped so on u_hb2.g_antenna[2].even_line_i[165]/SE, whose cell
+# and neighbours had not moved. A second detailed route in the session of
+# the stopped one leaves violations that it never clears: 1,471 on the
+# first round of signoff-9, both when every signal wire had been destroyed
+# (signoff-9) and when only the wires on the named cell had (run eco-10).
+# So this session writes the edited, globally routed database, and
+# flow/scripts/eco_route.tcl routes it in detail in a new session. Where
+# that stops on DRT-1231, the wires of every net on the named cells are
+# destroyed here, the database is written again and routed in a new
+# session, up to three times.
 foreach name $held_names {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
         $inst setDoNotTouch 1
     }
 }
-write_db $::env(STAGE_OUTPUT)
-write_verilog $build/$stage.v
-write_def $build/$stage.def
+set route_input $build/${stage}_grt.odb
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set final_output $::env(STAGE_OUTPUT)
+for {set attempt 1} {1} {incr attempt} {
+    write_db $route_input
+    set route_log $build/logs/${stage}_route_$attempt.log
+    set ::env(STAGE_INPUT) $route_input
+    set ::env(STAGE_OUTPUT) $final_output
+    puts "ECO: detailed routing attempt $attempt in a new session, log $route_log"
+    if {![catch {exec openroad -exit -no_init -threads $threads flow/scripts/eco_route.tcl >& $route_log}]} {
+        break
+    }
+    set handle [open $route_log]
+    set route_messages [read $handle]
+    close $handle
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_messages] {set pin}]]
+    if {![string match *DRT-1231* $route_messages] || [llength $pins] == 0 || $attempt >= 4} {
+        puts [join [lrange [split [string trimright $route_messages] \n] end-20 end] \n]
+        error "ECO: detailed routing failed at attempt $attempt, see $route_log"
+    }
+    set destroyed 0
+    foreach pin $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "ECO: no cell for pin $pin named by DRT-1231"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+    }
+    puts "ECO: attempt $attempt stopped on [llength $pins] pins without access ([join $pins {, }]); $destroyed wires of their cells' nets destroyed"
+}
+file delete $route_input
+if {![file exists $final_output]} {
+    error "ECO: the routing session wrote no $final_output"
+}
+puts "ECO: routed in detail at attempt $attempt"

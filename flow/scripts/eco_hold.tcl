@@ -19,7 +19,7 @@
 # lay between the slow and fast corners' in signoff-3 (+7.5 ps at TT).
 
 # Margins (ps) and the clock slew bar, unless the third round has set its own
-foreach {name value} {eco2_setup_margin 10.0 eco2_hold_margin 10.0 eco2_slew_bar 50.0 eco2_label ECO2} {
+foreach {name value} {eco2_setup_margin 10.0 eco2_hold_margin 10.0 eco2_hold_setup_margin 5.0 eco2_slew_bar 50.0 eco2_label ECO2} {
     if {![info exists $name]} {
         set $name $value
     }
@@ -80,7 +80,11 @@ if {$setup_wns < $eco2_setup_margin} {
 } else {
     puts [format "%s: setup %.1f ps, no sizing" $eco2_label $setup_wns]
 }
-repair_timing -hold -hold_margin $eco2_hold_margin -max_buffer_percent 1
+# The hold repair keeps a setup margin of its own. Without it, the third
+# round's repair on signoff-9's 6_eco2 took setup at SS from +8.8 to +1.1 ps
+# in the round's own view, since a hold buffer may take a load's setup slack
+# down to zero.
+repair_timing -hold -hold_margin $eco2_hold_margin -setup_margin $eco2_hold_setup_margin -max_buffer_percent 1
 report_slack "Slack after the hold repair of the round"
 
 # Put each new hold buffer beside the loads that it delays
