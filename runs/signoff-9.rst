@@ -155,6 +155,21 @@ ECO's legalization (the first detailed route reached it), so that the
 incremental detailed route can finish, and to route only the changed
 nets in the third round.
 
+Router violations in the first two rounds
+-----------------------------------------
+
+The retry after DRT-1231 ran in the session of the stopped router, and the
+round did not count what the router left. The rounds' own reports, read
+again in run eco-10, give 1,471 violations on 6_eco (695 shorts, 582
+end-of-line keep-outs, 94 spacing and others, mostly on nets that repair
+had added) and 161 on 6_eco2, unchanged over the last 60 iterations of
+each route. So 6_eco and 6_eco2 are not clean, and the -8.0 ps read on
+6_eco2 is of a database with shorts. The hand-run third round routed them
+away (0 violations). Run eco-10 found that the violations come from the
+retry in the stopped session, not from destroying every wire, and the
+rounds now route in a session of their own and fail on any violation
+(commit c20cc44).
+
 The gate on ``m_axis_tvalid`` reads +181.8 ps at SS after routing, with
 the constraint of commit 8d40cf0.
 

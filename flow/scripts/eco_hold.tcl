@@ -5,21 +5,21 @@
 # times every net that it changes without that net's wire (OpenROAD keeps
 # no estimate beside read parasitics, EST-0104), so its hold repair to
 # +8.0 ps left 4 inputs 6.7 ps short at the fast corner in sign-off
-# (signoff-3). Here every net has its extracted wire. The round moves no
-# clock but one: a clock pin whose slew is over a bar gets a buffer of its
-# own. It then sizes for setup where the slow corner is under its margin,
-# and repairs hold with margin.
+# (signoff-3). Here every net has its extracted wire. A clock pin whose
+# slew is over a bar gets a buffer of its own. The round then sizes for
+# setup where the slow corner is under its margin, gives the flops of paths
+# still under a limit single-flop clock moves, and repairs hold with margin.
 #
-# The nets that this round splits are again timed without their wires, but
-# no clock net changes here, and a data net's wire only adds delay to a
-# short path. A trial on the closing build's 6_eco read the same slack as
+# The nets that this round changes are again timed without their wires; a
+# data net's wire only adds delay to a short path, and a moved flop's new
+# clock net only delays its capture further. A trial on the closing build's 6_eco read the same slack as
 # sign-off before any edit (+6.8 ps setup at SS, -6.7 ps hold at FF), and
 # with a 15 ps hold margin put 2,102 hold buffers on 2,094 endpoints; the
 # margin is 10 ps. Sign-off's typical corner is not in this view; its hold
 # lay between the slow and fast corners' in signoff-3 (+7.5 ps at TT).
 
 # Margins (ps) and the clock slew bar, unless the third round has set its own
-foreach {name value} {eco2_setup_margin 10.0 eco2_hold_margin 10.0 eco2_hold_setup_margin 5.0 eco2_slew_bar 50.0 eco2_label ECO2} {
+foreach {name value} {eco2_setup_margin 10.0 eco2_hold_margin 10.0 eco2_hold_setup_margin 5.0 eco2_move_limit 25.0 eco2_slew_bar 50.0 eco2_label ECO2} {
     if {![info exists $name]} {
         set $name $value
     }
@@ -80,6 +80,96 @@ if {$setup_wns < $eco2_setup_margin} {
 } else {
     puts [format "%s: setup %.1f ps, no sizing" $eco2_label $setup_wns]
 }
+# Long data nets at failing endpoints get a buffer for their far loads
+# On signoff-9's database the worst endpoints, integrator2_q[36] of CIC
+# antennas 4 to 7, hang on one net of 76 um from an AND2x6 to the bit 36
+# register of all eight antennas, with 100.9 ps of slew and 29.5 ps of wire
+# at the far end, and the rounds' routing of the nets around it moved
+# their slack by up to 20 ps (run eco-10). Where a failing endpoint's input
+# slew is over the bar on a net with other loads, the loads at least half
+# as far from the driver as that endpoint get a buffer of their own at
+# their centre.
+proc split_slow_data_nets {limit slew_bar master_name} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $limit] {
+        set end [get_property $path endpoint]
+        if {[get_property $end is_port]} {
+            continue
+        }
+        set slew [tcl::mathfunc::max [get_property $end slew_max_rise] [get_property $end slew_max_fall]]
+        if {$slew <= $slew_bar} {
+            continue
+        }
+        set db_net [sta::sta_to_db_net [get_nets -of_objects $end]]
+        if {[info exists split([$db_net getName])]} {
+            continue
+        }
+        set split([$db_net getName]) 1
+        set driver [$db_net getFirstOutput]
+        set loads [lmap iterm [$db_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {$driver eq "NULL" || [llength $loads] < 2} {
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        set end_iterm [sta::sta_to_db_pin $end]
+        lassign [$end_iterm getAvgXY] found ex ey
+        set reach [expr {abs($ex - $dx) + abs($ey - $dy)}]
+        set far {}
+        set xs 0.0
+        set ys 0.0
+        foreach load $loads {
+            lassign [$load getAvgXY] found lx ly
+            if {abs($lx - $dx) + abs($ly - $dy) >= $reach / 2.0} {
+                lappend far [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                set xs [expr {$xs + $lx}]
+                set ys [expr {$ys + $ly}]
+            }
+        }
+        if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
+            continue
+        }
+        set units [$block getDbUnitsPerMicron]
+        set x [expr {$xs / [llength $far] / $units}]
+        set y [expr {$ys / [llength $far] / $units}]
+        incr count
+        insert_buffer -buffer_cell $master_name -net [get_nets -of_objects $end] -load_pins $far \
+            -location [list $x $y] -buffer_name eco_split_$count -net_name eco_split_${count}_net
+        puts [format "%s: net %s (%.1f ps of slew at %s) split, %d of %d loads on eco_split_%d" $::eco2_label \
+            [$db_net getName] $slew [get_full_name $end] [llength $far] [llength $loads] $count]
+    }
+    return $count
+}
+set setup_wns [sta::worst_slack -corner slow -max]
+if {$setup_wns < $eco2_move_limit} {
+    puts "$eco2_label: [split_slow_data_nets $eco2_move_limit 80.0 BUFx4_ASAP7_75t_SL] long data nets split"
+    report_slack "Slack after splitting long data nets"
+}
+
+# Capturing flops under the limit get a later clock of their own
+# Sizing alone stopped at +3.3 and +1.1 ps in the rounds' own views on
+# signoff-9's database, and the rounds' results then read -13.9 ps on their
+# extraction (run eco-10): the nets that a round changes are timed without
+# their wires. The worst flops, integrator2_q[36] and [35] of CIC antenna 6,
+# are clocked 40 ps before their launching flops and had over 600 ps of
+# setup on the paths they launch and 20 ps of hold or more at their inputs.
+# The first round's single-flop moves (a delay buffer at a capturing flop's
+# clock pin, or a launching flop taken onto the net above its leaf) are
+# applied to the flops of paths under the limit, with the same rules; the
+# hold repair below then keeps the hold margin.
+set setup_wns [sta::worst_slack -corner slow -max]
+if {$setup_wns < $eco2_move_limit} {
+    # A capturing flop may end at the window's top: the first round keeps
+    # 5 ps under it for the new clock net's wire, and step is 20 ps, more
+    # than the buffer's delay. Signoff-9's worst flops sat 0.4 ps over the
+    # first round's bound (run eco-10).
+    lassign [clock_window] early late
+    set ::clock_window [list $early [expr {$late + 5.0}]]
+    lassign [move_failing_flops $eco2_move_limit 10.0 2] delayed advanced
+    puts "$eco2_label: $delayed capturing flops delayed, $advanced launching flops taken off their leaf"
+    report_slack "Slack after moving the clocks of single flops"
+}
+
 # The hold repair keeps a setup margin of its own. Without it, the third
 # round's repair on signoff-9's 6_eco2 took setup at SS from +8.8 to +1.1 ps
 # in the round's own view, since a hold buffer may take a load's setup slack
