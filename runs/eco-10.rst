@@ -73,3 +73,25 @@ around those long wires, not from the round's timing of them. The
 capturing flops are clocked about 40 ps before the flops that launch into
 them, and the paths that they launch themselves have over 600 ps of setup
 and their inputs 20 ps of hold or more.
+
+Long-net split and clock moves (commit 167175c)
+-----------------------------------------------
+
+The second round of 167175c, on the same 6_eco, split nine long data nets
+at failing endpoints (a BUFx4 at the centre of the loads at least half as
+far from the driver as the failing one), then moved the clocks of single
+flops (20 delayed, 6 taken off their leaf; the capturing flops may now end
+at the clock window's top) and repaired hold to 10 ps. It routed clean at
+its first attempt. On its extraction it read -33.4 ps (TNS -377.4 ps):
+the split loads of antennas 3 to 7 lost 20 to 30 ps, since the buffer adds
+its delay and the wire from the driver to it is nearly as long as before,
+while antenna 6's delayed capture clocks gained 26 ps of required time.
+The split is taken out again and the clock moves stay, with the first
+round's limit of 30 ps.
+
+In a session on the first round's result, read with its extraction, an
+``estimate_parasitics -placement`` ahead of the extraction left a resized
+cell's nets with their extracted values (-19.47 ps on the worst endpoint,
+-22.56 with its driver made smaller, -19.47 again with it restored), and
+``repair_timing`` without pin swaps stopped with RSZ-0074 on a net whose
+global route misses a pin, so the rounds keep pin swaps.

@@ -19,7 +19,7 @@
 # lay between the slow and fast corners' in signoff-3 (+7.5 ps at TT).
 
 # Margins (ps) and the clock slew bar, unless the third round has set its own
-foreach {name value} {eco2_setup_margin 10.0 eco2_hold_margin 10.0 eco2_hold_setup_margin 5.0 eco2_move_limit 25.0 eco2_slew_bar 50.0 eco2_label ECO2} {
+foreach {name value} {eco2_setup_margin 10.0 eco2_hold_margin 10.0 eco2_hold_setup_margin 5.0 eco2_move_limit 30.0 eco2_slew_bar 50.0 eco2_label ECO2} {
     if {![info exists $name]} {
         set $name $value
     }
@@ -80,83 +80,20 @@ if {$setup_wns < $eco2_setup_margin} {
 } else {
     puts [format "%s: setup %.1f ps, no sizing" $eco2_label $setup_wns]
 }
-# Long data nets at failing endpoints get a buffer for their far loads
-# On signoff-9's database the worst endpoints, integrator2_q[36] of CIC
-# antennas 4 to 7, hang on one net of 76 um from an AND2x6 to the bit 36
-# register of all eight antennas, with 100.9 ps of slew and 29.5 ps of wire
-# at the far end, and the rounds' routing of the nets around it moved
-# their slack by up to 20 ps (run eco-10). Where a failing endpoint's input
-# slew is over the bar on a net with other loads, the loads at least half
-# as far from the driver as that endpoint get a buffer of their own at
-# their centre.
-proc split_slow_data_nets {limit slew_bar master_name} {
-    set block [ord::get_db_block]
-    set count 0
-    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $limit] {
-        set end [get_property $path endpoint]
-        if {[get_property $end is_port]} {
-            continue
-        }
-        set slew [tcl::mathfunc::max [get_property $end slew_max_rise] [get_property $end slew_max_fall]]
-        if {$slew <= $slew_bar} {
-            continue
-        }
-        set db_net [sta::sta_to_db_net [get_nets -of_objects $end]]
-        if {[info exists split([$db_net getName])]} {
-            continue
-        }
-        set split([$db_net getName]) 1
-        set driver [$db_net getFirstOutput]
-        set loads [lmap iterm [$db_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {$driver eq "NULL" || [llength $loads] < 2} {
-            continue
-        }
-        lassign [$driver getAvgXY] found dx dy
-        set end_iterm [sta::sta_to_db_pin $end]
-        lassign [$end_iterm getAvgXY] found ex ey
-        set reach [expr {abs($ex - $dx) + abs($ey - $dy)}]
-        set far {}
-        set xs 0.0
-        set ys 0.0
-        foreach load $loads {
-            lassign [$load getAvgXY] found lx ly
-            if {abs($lx - $dx) + abs($ly - $dy) >= $reach / 2.0} {
-                lappend far [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-                set xs [expr {$xs + $lx}]
-                set ys [expr {$ys + $ly}]
-            }
-        }
-        if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
-            continue
-        }
-        set units [$block getDbUnitsPerMicron]
-        set x [expr {$xs / [llength $far] / $units}]
-        set y [expr {$ys / [llength $far] / $units}]
-        incr count
-        insert_buffer -buffer_cell $master_name -net [get_nets -of_objects $end] -load_pins $far \
-            -location [list $x $y] -buffer_name eco_split_$count -net_name eco_split_${count}_net
-        puts [format "%s: net %s (%.1f ps of slew at %s) split, %d of %d loads on eco_split_%d" $::eco2_label \
-            [$db_net getName] $slew [get_full_name $end] [llength $far] [llength $loads] $count]
-    }
-    return $count
-}
-set setup_wns [sta::worst_slack -corner slow -max]
-if {$setup_wns < $eco2_move_limit} {
-    puts "$eco2_label: [split_slow_data_nets $eco2_move_limit 80.0 BUFx4_ASAP7_75t_SL] long data nets split"
-    report_slack "Slack after splitting long data nets"
-}
-
 # Capturing flops under the limit get a later clock of their own
 # Sizing alone stopped at +3.3 and +1.1 ps in the rounds' own views on
-# signoff-9's database, and the rounds' results then read -13.9 ps on their
-# extraction (run eco-10): the nets that a round changes are timed without
-# their wires. The worst flops, integrator2_q[36] and [35] of CIC antenna 6,
+# signoff-9's database, and the rounds' results then read -13.9 and
+# -18.7 ps on their extraction (run eco-10). The worst flops, integrator2_q[36] and [35] of CIC antenna 6,
 # are clocked 40 ps before their launching flops and had over 600 ps of
 # setup on the paths they launch and 20 ps of hold or more at their inputs.
 # The first round's single-flop moves (a delay buffer at a capturing flop's
 # clock pin, or a launching flop taken onto the net above its leaf) are
-# applied to the flops of paths under the limit, with the same rules; the
-# hold repair below then keeps the hold margin.
+# applied to the flops of paths under the limit, 30 ps as in the first
+# round, with the same rules; the hold repair below then keeps the hold
+# margin. Clock moves hold where data sizing does not: the rounds' routing
+# of the changed nets around the long CIC nets moved those endpoints by up
+# to 20 ps, and a buffer that split such a net for its far loads added more
+# delay than it saved (-33.4 ps on the extraction, run eco-10).
 set setup_wns [sta::worst_slack -corner slow -max]
 if {$setup_wns < $eco2_move_limit} {
     # A capturing flop may end at the window's top: the first round keeps
