@@ -9,7 +9,7 @@ VIEW_THREADS = 4
 TREE_THREADS = 4
 TREE_STAGE = cd $(PRACH_ROOT) && FLOW_THREADS=$(TREE_THREADS) flow/stage.sh
 
-.PHONY: cts route final eco eco2 eco3 gds lef netlist sdc spef liberty views signoff
+.PHONY: cts route final eco eco2 eco3 eco4 gds lef netlist sdc spef liberty views signoff
 
 # Clock tree, scan chains by leaf, then repair in the functional mode and
 # hold in scan shift
@@ -70,12 +70,24 @@ eco3: eco2
 	cd $(PRACH_ROOT) && FLOW_THREADS=$(ROUTE_THREADS) ECO_EDITS=flow/scripts/eco_margin.tcl ECO_SPEF_DIR=$(ECO3_SPEF_DIR) \
 		flow/stage.sh 6_eco3 flow/scripts/eco.tcl $(PRACH_BUILD)/6_eco2.odb $(PRACH_BUILD)/6_eco3.odb flow/scripts/eco_route.tcl flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/eco_margin.tcl flow/scripts/eco_hold.tcl flow/scripts/useful_skew.tcl
 
+# Fourth ECO round on the third round's routed result
+# Sizing in the second and third rounds moves with the routing of the nets
+# that it changes, so the fourth round (flow/scripts/eco_launch.tcl) sizes
+# nothing: it gives the launching flops of paths still under its limit an
+# earlier clock and repairs hold (run signoff-10).
+ECO4_SPEF_DIR ?= $(PRACH_ROOT)/build/eco4_spef
+eco4: eco3
+	$(call extract_spef,$(PRACH_BUILD)/6_eco3.odb,$(ECO4_SPEF_DIR))
+	cd $(PRACH_ROOT) && FLOW_THREADS=$(ROUTE_THREADS) ECO_EDITS=flow/scripts/eco_launch.tcl ECO_SPEF_DIR=$(ECO4_SPEF_DIR) \
+		flow/stage.sh 6_eco4 flow/scripts/eco.tcl $(PRACH_BUILD)/6_eco3.odb $(PRACH_BUILD)/6_eco4.odb flow/scripts/eco_route.tcl flow/scripts/fill.tcl flow/scripts/names.tcl flow/scripts/eco_launch.tcl flow/scripts/useful_skew.tcl
+
 # Hand-off views
-# They are written from the third ECO round's database, or from another
-# stage with FINAL=6_eco2, FINAL=6_eco or FINAL=6_final. Each view is written
-# in a session of its own, and each timing model in a session of its corner.
-FINAL ?= 6_eco3
-FINAL_TARGET = $(if $(filter 6_eco3,$(FINAL)),eco3,$(if $(filter 6_eco2,$(FINAL)),eco2,$(if $(filter 6_eco,$(FINAL)),eco,final)))
+# They are written from the fourth ECO round's database, or from another
+# stage with FINAL=6_eco3, FINAL=6_eco2, FINAL=6_eco or FINAL=6_final. Each
+# view is written in a session of its own, and each timing model in a
+# session of its corner.
+FINAL ?= 6_eco4
+FINAL_TARGET = $(if $(filter 6_eco4,$(FINAL)),eco4,$(if $(filter 6_eco3,$(FINAL)),eco3,$(if $(filter 6_eco2,$(FINAL)),eco2,$(if $(filter 6_eco,$(FINAL)),eco,final))))
 VIEWS_DIR := $(PRACH_ROOT)/build/views
 run_view = cd $(PRACH_ROOT) && VIEW=$(1) $(2) VIEWS_ODB=$(PRACH_BUILD)/$(FINAL).odb VIEWS_DIR=$(VIEWS_DIR) \
 	openroad -exit -no_init -threads $(VIEW_THREADS) flow/scripts/views.tcl > $(VIEWS_DIR)/$(3).log 2>&1 \

@@ -38,5 +38,6 @@ overload-1,6_overload.odb,6_overload,9.0,0,11.2,0,0,15460.2,revision 1 ECO by ha
 signoff-8,6_overload.odb,signoff,9.0,0,11.4,0,0,15460.2,make signoff SIGNOFF_ARGS=--record on a clean clone of 75306e3 in an empty folder: released block rebuilt equal to signoff-7 by hash and SIGNOFF PASS 29 with the lock; ECO part stopped for the chain-order fix and make overload-all SIGNOFF_ARGS=--record after a fast-forward to e589340; ECO 669 added 10 removed 0 moved 0 resized 1213 nets rerouted; 97 same-clock links; 5 repair buffers; hold FF 11.4 block-wide and 17.0 on new and changed paths; prach_overload SIGNOFF PASS 29 and own checks pass; release run on the same database in the record
 trial-1,6_eco2.odb,6_eco2,20.8,0,3.3,0,0,,first build with revision 1 in the RTL (6c3da47; before the four mends) in the working folder; 82410 synthesized cells; 4_repair -52.6 ps SS with 1559 hold buffers; 5_grt -46.8 ps with no overflow; 5_route 0 antenna violations; first ECO round +30.0 ps on its own estimate (107 flops delayed 15 taken off their leaf 93 to SLVT 261 cells); extracted after the round +20.8 ps SS hold FF +3.3 ps; stopped in the second round to free the machine
 signoff-9a,4_repair.odb,4_repair,-161.2,-15802.4,9.9,,,,first make signoff of the mended RTL (d6a2146); rst_n to m_axis_tvalid through the new gate had 108 ps (input delay at the mean clock arrival 346.1 ps and the packer's 450 ps): -161.2 ps SS and -3.6 ps FF; m_axis_tready to the skid buffer -85.0 ps; stopped at 5_grt for the constraint fix (rst_n counts from the clock pin's edge: +184.9 ps on the same database)
-signoff-9,6_eco2.odb,6_eco3,-8.0,-9.8,8.2,0,161,,make signoff SIGNOFF_ARGS=--record on a clean clone of 8612867 in an empty folder; 81690 synthesized cells; 5_grt -65.3 ps no overflow; 6_final -50.3 ps extracted; rounds 1 and 2 each stopped on DRT-1231 and routed every net again in the stopped session, leaving 1471 and 161 router violations that the round did not count (found in eco-10); 6_eco2 extracted -8.0 ps SS hold FF +8.2; third round stopped with GRT-0116 in its incremental global route; no views or sign-off
+signoff-9,6_eco2.odb,6_eco3,-8.0,-9.8,8.2,0,161,,make signoff SIGNOFF_ARGS=--record on a clean clone of 8612867 in an empty folder; 81690 synthesized cells; 5_grt -65.3 ps no overflow; 6_final -50.3 ps extracted; rounds 1 and 2 each stopped on DRT-1231 and routed every net again in the stopped session and left 1471 and 161 router violations that the round did not count (found in eco-10); 6_eco2 extracted -8.0 ps SS hold FF +8.2; third round stopped with GRT-0116 in its incremental global route; no views or sign-off
 signoff-9-eco3,6_eco3.odb,6_eco3,-15.35,,6.2,0,0,,third round with the full global route after the incremental one (1a6835f) by hand on signoff-9's 6_eco2: no overflow and 0 router violations; extracted -15.35 ps SS and +6.2 ps hold FF against +1.1 and +12.0 in the round's view; the full route moves unedited wires
+eco-10,6_eco3.odb,6_eco3,-18.65,,9.25,0,0,,ECO rounds by hand on signoff-9 6_final: retry after DRT-1231 in the stopped session left 1471 router violations; routing in a new session after destroying the 5 wires on the named cell routed clean; rounds of c20cc44 read -19.5 -13.9 and -18.7 ps SS on their extractions (long CIC nets of 76 um at the worst endpoints); long-net split of 167175c read -33.4 ps on 6_eco2 and was taken out; single-flop clock moves in rounds 2 and 3 kept (6025f4b)

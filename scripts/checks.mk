@@ -4,8 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 CHECKS_BUILD ?= build/prach
-# The last stage's database, 6_eco3 unless FINAL names another
-FINAL ?= 6_eco3
+# The last stage's database, 6_eco4 unless FINAL names another
+FINAL ?= 6_eco4
 VT_MIX_ODB ?= $(CHECKS_BUILD)/$(FINAL).odb
 CLOCK_ODB ?= $(CHECKS_BUILD)/4_cts.odb
 CLOCK_SDC ?= flow/constraints/func.sdc

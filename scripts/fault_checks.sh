@@ -6,7 +6,7 @@
 
 set -uo pipefail
 build=${BUILD:-build/prach}
-final=${FINAL:-6_eco3}
+final=${FINAL:-6_eco4}
 work=build/checks/faults
 mkdir -p $work
 failed=0

@@ -2,10 +2,10 @@ include = "signoff/prach.limits.toml"
 design = "design.json"
 patience = 4
 
-# The last stage's database: 6_eco3, written by the third ECO round on the
-# second round's 6_eco2
+# The last stage's database: 6_eco4, written by the fourth ECO round on the
+# third round's 6_eco3
 [vars]
-final = "6_eco3"
+final = "6_eco4"
 
 [files]
 synth = "build/prach/1_synth.v"

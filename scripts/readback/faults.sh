@@ -3,7 +3,7 @@
 
 set -uo pipefail
 views=${READBACK_VIEWS:-build/views}
-gds=${READBACK_GDS:-build/prach/6_eco3.gds}
+gds=${READBACK_GDS:-build/prach/6_eco4.gds}
 work=${READBACK_WORK:-build/readback}/faults
 here=$(dirname "$0")
 mkdir -p $work
