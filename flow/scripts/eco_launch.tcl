@@ -39,8 +39,18 @@ proc advance_failing_launches {limit setup_margin step reach floor} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set advanced 0
-    lassign [failing_flops $limit] ends starts
-    foreach flop $starts {
+    # Every start of a path under the limit counts, not only the worst
+    # path's at each endpoint: on signoff-10's 6_eco3 the next start of
+    # the same endpoints, u_cic.sum1_q[0], read -3.8 ps once sum1_q[1] had
+    # moved.
+    set starts {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 20 -slack_max $limit] {
+        set start [get_property $path startpoint]
+        if {![get_property $start is_port]} {
+            lappend starts [sta::sta_to_db_inst [get_cells -of_objects $start]]
+        }
+    }
+    foreach flop [sort_by_name $starts] {
         set name [$flop getName]
         if {![string match SDF* [[$flop getMaster] getName]] || [is_port_register $flop]} {
             puts "ECO4: $name kept (not a scan flop or a port register)"
@@ -82,6 +92,9 @@ proc advance_failing_launches {limit setup_margin step reach floor} {
 set window [clock_window]
 set floor [expr {[lindex $window 1] - $launch_skew_limit + $launch_skew_margin}]
 puts [format "ECO4: clock arrivals from %.1f to %.1f ps, floor above a leaf %.1f ps" {*}$window $floor]
+# One pass: until the hold repair brings the parasitics of the moved
+# clock pins up to date, the view reads about -795 ps on the paths into a
+# moved flop (signoff-10), so a second pass would move the flops before it.
 set advanced [advance_failing_launches $launch_limit $launch_setup_margin $launch_step $launch_reach $floor]
 puts "ECO4: $advanced launching flops taken off their leaf"
 repair_timing -hold -hold_margin $launch_hold_margin -setup_margin $launch_hold_setup_margin -max_buffer_percent 1
