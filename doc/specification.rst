@@ -1193,10 +1193,21 @@ sign-off against +11.8 ps in the round's view (run eco-8). Every hold
 buffer of the second and third rounds is therefore placed beside the loads
 that it delays, and a third round (``flow/scripts/eco_margin.tcl``, stage
 ``6_eco3``) extracts the second round's routed result, applies the second
-round's rules to it with a 12 ps hold margin, and routes again. Its edits
-are few, so its routing moves little, and the 2 ps above the 10 ps that
-the integration notes give cover what it does move. The final database is
-6_eco3.
+round's rules to it with a 12 ps hold margin, and routes again. The
+second and third rounds then give the flops of paths still under 30 ps
+single-flop clock moves, and keep 5 ps of setup in their hold repair. A
+fourth round (``flow/scripts/eco_launch.tcl``, stage ``6_eco4``) sizes
+nothing: it gives the launching flops of paths under 10 ps an earlier
+clock, within the skew limit, and repairs hold. The final database is
+6_eco4.
+
+Each round routes its edited, globally routed database in an OpenROAD
+session of its own. A detailed route on a routed block can stop on a pin
+without an access point (DRT-1231) on a net that the round never touched;
+the round then destroys the wires of the nets on that cell and routes in a
+new session, since a second route in the stopped session leaves violations
+that it never clears (run eco-10). A round fails on any violation that the
+router leaves.
 
 Each round visits flops and leaves in the order of their names. Before,
 the single-flop moves took their flops in the order of their memory
