@@ -137,3 +137,65 @@ mend that at placement (or by giving each group of antennas its own copy
 of that logic in the netlist) rather than by more clock moves, and to
 keep the second and third rounds' clock moves 5 ps under the window's top
 again, so that the latest clock pin stays clear of the insertion limit.
+
+Sign-off and own checks on 6_eco4
+---------------------------------
+
+``make signoff`` went on to the GDS, the views, sign-off
+(``signoff run signoff/prach.toml -j 15 --record``) and the own checks.
+Sign-off ended::
+
+    FAIL  electrical   7 of 13 items passed, 356 s
+            fail slew/func/SS: 16 pins over; worst _117289_/A2 0.324 ns (at most 0.32), _117288_/B 0.324 ns (at most 0.32)
+            fail slew/func/FF: 22 pins over; worst _117289_/A2 0.3438 ns (at most 0.32), _117288_/B 0.3438 ns (at most 0.32)
+            (the same at TT and in the shift mode)
+    OPEN  slack        35 of 36 items passed, 367 s
+            fail setup/func/SS: -0.001731 ns (at least 0), g_channel[0].u_decimator.u_cic.read2_q[1]$_DFF_P_/QN to
+            g_channel[0].u_decimator.u_cic.g_antenna[4].integrator2_q[36]$_DFF_P_/D; 1 of 49146 endpoints miss
+    SIGNOFF FAIL prach (not signed off): 27 passed; failed: electrical; open: slack;
+    not applicable: frozen, antenna, rebuilt, levels, record
+
+The clone's pending list still held signoff-9's row, so the slack item
+shows that row's reason; the row now gives this run's figure. Every other
+check passed: lock, size, placement, structure, design, grid, bench,
+coverage, equiv, crossings, parasitics, corners, lvs, macros, power,
+exceptions, constrained, clocks, sdc, gatesim, ir, drc, mutants, routing,
+rtl, goals and faults. Its figures (not added to ``runs/signoff.csv``,
+since the run is not signed off)::
+
+    synth_cells=81682 cell_area_um2=15595 wire_length_um=6.2369e+05 power_mw=74.558
+    setup_slack_ns=-0.001731 hold_slack_ns=0.003214 timed_endpoints=1.2296e+05
+
+Timing from the slack check's reports, in ps::
+
+    mode   corner   setup    hold
+    func   SS        -1.7   +23.5
+    func   TT      +118.4   +15.9
+    func   FF      +152.5    +3.2
+    shift  SS      +478.6   +23.5
+    shift  TT      +596.7   +15.9
+    shift  FF      +663.5    +3.2
+
+The pins over the slew limit are on ``net7098``, driven by ``place7098``
+(a BUFx8 from placement) with 69 loads, among them the skid buffer's
+select gates ``_117288_`` and ``_117289_`` of ``u_output.u_skid``. The
+ECO rounds run no design repair; in which stage the net passed the limit
+was not traced.
+
+The own checks that ran before the record was written::
+
+    xcheck: PASS, no unknown control output after reset
+    vt_mix: PASS, SLVT is 13.22% of cells (limit 35.0%), every clock buffer is SLVT
+    clock_report: PASS at SS, insertion at most 349.1 ps (limit 350.0), skew 59.0 ps (limit 80.0)
+    clock_report: PASS at TT, insertion at most 281.6 ps (limit 350.0), skew 44.7 ps (limit 80.0)
+    clock_report: PASS at FF, insertion at most 251.0 ps (limit 350.0), skew 47.8 ps (limit 80.0)
+    scan_shift: PASS, every chain shifts its pattern
+    utilization: PASS, starting utilization 53.0% is within 1.0 of 53.0%
+    slice_check: PASS, 102 registers, 3378 bits, each within 0.000 um of its site (limit 1.0), in bit order
+
+The fault checks, the floorplan check and the view read-backs were still
+running and are not recorded here. No release run was made.
+
+CI on a clean clone of b7bb7ad as root with an empty HOME passed all 8
+steps in 28 min 41 s, at ``nice -n 19`` beside this sign-off run (its
+function step took 1,439 s there).
