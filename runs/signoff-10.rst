@@ -178,11 +178,15 @@ Timing from the slack check's reports, in ps::
 
 The pins over the slew limit are on ``net7098``, driven by ``place7098``
 (a BUFx8 from placement) with 69 loads, among them the skid buffer's
-select gates ``_117288_`` and ``_117289_`` of ``u_output.u_skid``. The
-ECO rounds run no design repair; in which stage the net passed the limit
-was not traced.
+select gates ``_117288_`` and ``_117289_`` of ``u_output.u_skid``. Read
+at each stage with that stage's extraction, the worst slew on
+``_117289_/A2`` (the larger of the corners) was 319.6 ps on 6_final, with
+``place7098`` a BUFx8 in LVT, and 343.8 ps on 6_eco and 6_eco3, after the
+first round had swapped it to SLVT. The net sat at the limit after
+routing, and the first round's Vt swap took it over; the ECO rounds run
+no design repair, so nothing took it back.
 
-The own checks that ran before the record was written::
+The own checks::
 
     xcheck: PASS, no unknown control output after reset
     vt_mix: PASS, SLVT is 13.22% of cells (limit 35.0%), every clock buffer is SLVT
@@ -192,9 +196,13 @@ The own checks that ran before the record was written::
     scan_shift: PASS, every chain shifts its pattern
     utilization: PASS, starting utilization 53.0% is within 1.0 of 53.0%
     slice_check: PASS, 102 registers, 3378 bits, each within 0.000 um of its site (limit 1.0), in bit order
+    fault_checks: PASS, every check failed on its broken input
+    check_floorplan: all checks passed
+    readback: PASS, all 9 read-backs
+    readback-faults: PASS, all 9 faults caught
 
-The fault checks, the floorplan check and the view read-backs were still
-running and are not recorded here. No release run was made.
+``make signoff`` then stopped with the sign-off's failure (Error 1). No
+release run was made.
 
 CI on a clean clone of b7bb7ad as root with an empty HOME passed all 8
 steps in 28 min 41 s, at ``nice -n 19`` beside this sign-off run (its
