@@ -294,37 +294,39 @@ the beat's frame completes. The capture unit inverts its own copy when it
 accepts an occasion start. Capture stores only outputs of the schedule that
 restarted at the accepted occasion start, that is, outputs whose tag equals
 the capture unit's copy. An output of an earlier schedule is never stored,
-however late it leaves the decimator, and the first capture write of an
-occasion, at which the buffers are checked, is always an output of its own
-schedule.
+however late it leaves the decimator.
 
 One bit cannot alias, because at most one restart falls within the life of
 an output. A request is accepted only while no capture is in progress, and a
-capture stays in progress at least until its first capture write, which is an
-output of its own schedule from frame ``r = 95`` on. Two restarts are
-therefore at least 96 frames (864 cycles) apart, while an output leaves the
-decimator at most 595 cycles after the beat of the frame that completes it
-(interface specification, Overload flags). Every output of the schedule
-before the last restart has therefore left the decimator before the next
-restart.
+capture stays in progress at least until its first capture write, which
+comes from frame ``r = 96 m0 + 95`` on. Two restarts are therefore at least
+96 frames (864 cycles) apart, while an output leaves the decimator at most
+595 cycles after the beat of the frame that completes it (interface
+specification, Overload flags). Every output of the schedule before the last
+restart has therefore left the decimator before the next restart.
 
-An antenna starts at the first output of the occasion's schedule whose index
-is ``m0`` or more, and then stores every output of that schedule that
-follows, in order, until it has stored 1,024. The index stops at 2,047 and
-``m0`` is at most 1,376, so the comparison holds for every output. An antenna
-that lacks output ``m0``, because its beat was missing on frame
-``96 m0 + 95``, therefore starts at its next output. Each output that an
-antenna lacks inside the window shifts its later samples down by one place,
-so that antenna stores one output past ``m0 + 1023`` for each one it lacks and
-ends that much later (864 cycles at nine-cycle frames). The capture unit
-counts each antenna's stored samples itself, because the decimator's output
-index stops at 2,047 while the window reaches ``m = 2,399`` at the largest
-SEQ_OFFSET.
+Each output of the occasion's schedule from ``m0`` to ``m0 + 1023`` is
+written at its own place ``s = m - m0``, so a missing output never moves
+the others. Place ``s`` of an antenna holds zero when the antenna lacks
+output ``m0 + s``, because its beat was missing on the frame that completes
+it. The place is decided at the latest when the decimator starts the frame
+that completes output ``m0 + s + 1``, 95 frames after the last beat that
+could have made output ``m0 + s``. If the output has not been written by
+then, the capture unit writes zero at the place in a cycle in which no
+decimator output arrives, and an output that would still arrive later is
+not stored. At frames of eight cycles or more every output leaves well
+before its place is decided, since 95 frames take at least 760 cycles. The
+decimator's output index counts to 4,095, above the largest ``m = 2,399``
+of the window.
 
-Capture ends when ``s = 1023`` has been written for all antennas of all
-enabled channels. When no antenna lacks an output, the last stored sample is
+Capture ends when every place of every antenna of every enabled channel has
+been written. When no antenna lacks an output, the last stored sample is
 produced on frame ``96 (m0 + 1023) + 95 = S + 99,359``, which is 1,056 frames
-after the last sequence sample on frame ``S + 98,303``.
+after the last sequence sample on frame ``S + 98,303``. An antenna that lacks
+output ``m0 + 1023`` ends 96 frames later, when the frame that completes
+output ``m0 + 1024`` starts, however many outputs it lacks, so the drain
+below grows by at most 864 cycles at nine-cycle frames and a few cycles for
+the zero writes.
 
 Preamble buffers
 ----------------

@@ -105,8 +105,10 @@ module prach #(
     wire [18*NCH-1:0] freq_words;
     wire [NCH-1:0]    dec_valid;
     wire [3*NCH-1:0]  dec_antenna;
-    wire [11*NCH-1:0] dec_index;
+    wire [12*NCH-1:0] dec_index;
     wire [NCH-1:0]    dec_schedule;
+    wire [NCH-1:0]    dec_block;
+    wire [NCH-1:0]    dec_block_schedule;
     wire [18*NCH-1:0] dec_i;
     wire [18*NCH-1:0] dec_q;
     wire [8*NCH-1:0]  dec_overload;
@@ -145,22 +147,24 @@ module prach #(
             prach_decimator #(
                 .CHANNEL (channel)
             ) u_decimator (
-                .clk               (clk),
-                .rst_n             (rst_n_front[channel]),
-                .scan_en           (scan_en),
-                .shift_valid       (shift_valid),
-                .shift_antenna     (shift_antenna),
-                .shift_i           (shift_i),
-                .shift_q           (shift_q),
-                .shift_frame_start (shift_frame_start),
-                .shift_restart     (shift_restart),
-                .dec_valid         (dec_valid[channel]),
-                .dec_antenna       (dec_antenna[3*channel +: 3]),
-                .dec_index         (dec_index[11*channel +: 11]),
-                .dec_schedule      (dec_schedule[channel]),
-                .dec_i             (dec_i[18*channel +: 18]),
-                .dec_q             (dec_q[18*channel +: 18]),
-                .overload          (dec_overload[8*channel +: 8])
+                .clk                (clk),
+                .rst_n              (rst_n_front[channel]),
+                .scan_en            (scan_en),
+                .shift_valid        (shift_valid),
+                .shift_antenna      (shift_antenna),
+                .shift_i            (shift_i),
+                .shift_q            (shift_q),
+                .shift_frame_start  (shift_frame_start),
+                .shift_restart      (shift_restart),
+                .dec_valid          (dec_valid[channel]),
+                .dec_antenna        (dec_antenna[3*channel +: 3]),
+                .dec_index          (dec_index[12*channel +: 12]),
+                .dec_schedule       (dec_schedule[channel]),
+                .dec_block          (dec_block[channel]),
+                .dec_block_schedule (dec_block_schedule[channel]),
+                .dec_i              (dec_i[18*channel +: 18]),
+                .dec_q              (dec_q[18*channel +: 18]),
+                .overload           (dec_overload[8*channel +: 8])
             );
         end
     endgenerate
@@ -191,6 +195,8 @@ module prach #(
         .dec_antenna        (dec_antenna),
         .dec_index          (dec_index),
         .dec_schedule       (dec_schedule),
+        .dec_block          (dec_block),
+        .dec_block_schedule (dec_block_schedule),
         .dec_i              (dec_i),
         .dec_q              (dec_q),
         .cap_buf_enable     (cap_buf_enable),

@@ -16,8 +16,10 @@ module prach_decimator #(
 
     output wire        dec_valid,
     output wire [2:0]  dec_antenna,
-    output wire [10:0] dec_index,
+    output wire [11:0] dec_index,
     output wire        dec_schedule,
+    output wire        dec_block,
+    output wire        dec_block_schedule,
     output wire [17:0] dec_i,
     output wire [17:0] dec_q,
 
@@ -26,10 +28,10 @@ module prach_decimator #(
 
     // Count frames from the restart
     // A frame with count 95 produces output m, where m counts blocks of 96
-    // frames and stops at 2047.
+    // frames and stops at 4095.
     reg [6:0]  frame_count;
-    reg [10:0] block_count;
-    reg [10:0] output_index;
+    reg [11:0] block_count;
+    reg [11:0] output_index;
 
     wire       frame_beat = shift_valid & shift_frame_start;
     wire [6:0] count_next = (shift_restart | (frame_count == 7'd95)) ? 7'd0 : frame_count + 7'd1;
@@ -38,14 +40,14 @@ module prach_decimator #(
     always @(posedge clk) begin
         if (!rst_n) begin
             frame_count  <= 7'd0;
-            block_count  <= 11'd0;
-            output_index <= 11'd0;
+            block_count  <= 12'd0;
+            output_index <= 12'd0;
         end else if (frame_beat) begin
             frame_count <= count_next;
             if (shift_restart)
-                block_count <= 11'd0;
-            else if ((frame_count == 7'd95) & (block_count != 11'd2047))
-                block_count <= block_count + 11'd1;
+                block_count <= 12'd0;
+            else if ((frame_count == 7'd95) & (block_count != 12'd4095))
+                block_count <= block_count + 12'd1;
             if (count_next == 7'd95)
                 output_index <= block_count;
         end
@@ -63,6 +65,18 @@ module prach_decimator #(
             schedule <= 1'b0;
         else
             schedule <= schedule_now;
+    end
+
+    // Mark the start of each frame with count 95
+    // Every output with a lower index than the one this frame completes has
+    // left by then, since 95 frames take longer than any output's latency.
+    reg block;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            block <= 1'b0;
+        else
+            block <= frame_beat & (count_next == 7'd95);
     end
 
     // Mark the beats that dump the CIC and feed each halfband phase
@@ -235,39 +249,49 @@ module prach_decimator #(
         if (CHANNEL == 1) begin : g_offset
             reg        offset_valid;
             reg [2:0]  offset_antenna;
-            reg [10:0] offset_index;
+            reg [11:0] offset_index;
             reg        offset_schedule;
+            reg        offset_block;
+            reg        offset_block_schedule;
             reg [17:0] offset_i;
             reg [17:0] offset_q;
 
             always @(posedge clk) begin
-                if (!rst_n)
+                if (!rst_n) begin
                     offset_valid <= 1'b0;
-                else
+                    offset_block <= 1'b0;
+                end else begin
                     offset_valid <= hb2_valid;
+                    offset_block <= block;
+                end
             end
 
             always @(posedge clk) begin
-                offset_antenna  <= hb2_antenna;
-                offset_index    <= output_index;
-                offset_schedule <= hb2_tag;
-                offset_i        <= hb2_i;
-                offset_q        <= hb2_q;
+                offset_antenna        <= hb2_antenna;
+                offset_index          <= output_index;
+                offset_schedule       <= hb2_tag;
+                offset_block_schedule <= schedule;
+                offset_i              <= hb2_i;
+                offset_q              <= hb2_q;
             end
 
-            assign dec_valid     = offset_valid;
-            assign dec_antenna   = offset_antenna;
-            assign dec_index     = offset_index;
-            assign dec_schedule  = offset_schedule;
-            assign dec_i         = offset_i;
-            assign dec_q         = offset_q;
+            assign dec_valid          = offset_valid;
+            assign dec_antenna        = offset_antenna;
+            assign dec_index          = offset_index;
+            assign dec_schedule       = offset_schedule;
+            assign dec_block          = offset_block;
+            assign dec_block_schedule = offset_block_schedule;
+            assign dec_i              = offset_i;
+            assign dec_q              = offset_q;
         end else begin : g_direct
-            assign dec_valid     = hb2_valid;
-            assign dec_antenna   = hb2_antenna;
-            assign dec_index     = output_index;
-            assign dec_schedule  = hb2_tag;
-            assign dec_i         = hb2_i;
-            assign dec_q         = hb2_q;
+            assign dec_valid          = hb2_valid;
+            assign dec_antenna        = hb2_antenna;
+            assign dec_index          = output_index;
+            assign dec_schedule       = hb2_tag;
+            assign dec_block          = block;
+            assign dec_block_schedule = schedule;
+            assign dec_i              = hb2_i;
+            assign dec_q              = hb2_q;
         end
     endgenerate
 
