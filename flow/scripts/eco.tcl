@@ -105,6 +105,54 @@ if {$edits ne ""} {
     repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 }
 
+# Restore the master of each resized cell that takes a load over the slew limit
+# Repair sizes for setup alone, and a faster Vt of one driver can give a
+# slower edge at a far load: on run signoff-10 the first round's SLVT swap
+# of a 69-load buffer took its net from 319.6 to 343.8 ps, over the 320 ps
+# limit of the library.
+proc worst_load_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+            if {[llength $pin] != 1} {
+                error "no single timing pin for [[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    return $worst
+}
+
+set eco_slew_limit 310.0
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists cell_before($name)]} {
+        continue
+    }
+    set master_before [lindex $cell_before($name) 1]
+    if {[[$inst getMaster] getName] eq $master_before} {
+        continue
+    }
+    set slew [worst_load_slew $inst]
+    if {$slew <= $eco_slew_limit} {
+        continue
+    }
+    replace_cell [get_cells -quiet $name] $master_before
+    incr restored
+    puts [format "ECO: %s back to %s, a load at %.1f ps as resized, %.1f ps now" $name $master_before $slew [worst_load_slew $inst]]
+}
+puts "ECO: $restored resized cells restored for slew"
+report_slack "Slack after the slew check"
+
 # Legalize only new and resized cells
 # Every other cell is locked for the legalizer, so that it keeps its place
 # and its wiring.

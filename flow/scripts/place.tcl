@@ -16,7 +16,7 @@ repair_tie_fanout -separation 0.5 */TIEHIx1_ASAP7_75t_L/H
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 
 # Legalize
 detailed_placement

@@ -53,7 +53,7 @@ if {![grt::have_routes]} {
     # Repair on global route parasitics
     # Cells that repair adds or moves are routed again incrementally.
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 10
     repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5 -skip_last_gasp
     repair_timing -hold -hold_margin 8 -max_buffer_percent 2
     detailed_placement
@@ -66,7 +66,7 @@ if {![grt::have_routes]} {
     # Repair on a routed database could not rebuffer such a net (RSZ-0075),
     # so they are split here, before detailed routing.
     global_route -start_incremental
-    repair_design -max_wire_length 120
+    repair_design -max_wire_length 120 -slew_margin 10
     repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2 -skip_last_gasp
     detailed_placement
     check_placement -verbose
