@@ -431,9 +431,9 @@ from which the block is now implemented.
        starts, and holds the capture for ever: BUSY stays set, OCC_COUNT
        stays 0 and every later request is dropped until a core reset.
      - serious
-     - An antenna starts at its first output of the schedule whose index is
-       m0 or more and stores 1,024 outputs, so each missing output moves
-       its window one output later. The model stores the same.
+     - Each output from m0 to m0 + 1023 is written at its own place, and a
+       place whose output is lacking is written with zero once the schedule
+       has passed it (R32). The model stores the same.
      - ``capture_loss`` (the occasion ends within the drain limit with
        exact spectra, and the next one is accepted), failing on release
        1.3 (CI on 60e07d3)

@@ -291,9 +291,9 @@ Each decimator output carries the schedule it belongs to, as a one-bit
 schedule tag. The decimator inverts its tag on the restart frame, and the tag
 travels with each beat through the CIC dump, HB1 and HB2 to the output that
 the beat's frame completes. The capture unit inverts its own copy when it
-accepts an occasion start. Capture stores only outputs of the schedule that
-restarted at the accepted occasion start, that is, outputs whose tag equals
-the capture unit's copy. An output of an earlier schedule is never stored,
+accepts an occasion start. Both tags are zero after a core reset. Capture
+stores only outputs of the schedule that restarted at the accepted occasion
+start, that is, outputs whose tag equals the capture unit's copy. An output of an earlier schedule is never stored,
 however late it leaves the decimator.
 
 One bit cannot alias, because at most one restart falls within the life of

@@ -20,8 +20,9 @@ the exact return of the phase after 98,304 frames, the chain's droop
 (0.62 dB at 525 kHz) and alias rejection (67.4 dB), the group delay of 1,174
 input samples, the least SEQ_OFFSET of 1,248, the FFT's bin placement, the
 output bin order (finding R1), the capture window and the cyclic prefix
-(finding R2), saturation without wrap, the capture rule (an antenna that
-lacks an output from ``m0`` on stores the next one in its place), outputs of
+(finding R2), saturation without wrap, the capture rule (each output from
+``m0`` to ``m0 + 1023`` at its own place, and zero where an antenna lacks
+it), outputs of
 an earlier schedule left out of the capture, the CIC dump after a lost frame
 (equal to the 37-bit steps, and different from exact integers that never
 wrap), the reach of input before a restart into the outputs after a lost beat

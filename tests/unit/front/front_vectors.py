@@ -146,7 +146,7 @@ def decimator_vectors(build, rng):
         else:
             if count == 95:
                 count = 0
-                block = min(block + 1, 2047)
+                block = min(block + 1, 4095)
             else:
                 count += 1
         if count == 95:
@@ -157,7 +157,7 @@ def decimator_vectors(build, rng):
                     y_i, y_q = results[segment_start]
                     value_i = y_i[antenna, block]
                     value_q = y_q[antenna, block]
-                outputs.append(pack([(check, 1), (antenna, 3), (block, 11), (value_i, 18), (value_q, 18)]))
+                outputs.append(pack([(check, 1), (antenna, 3), (block, 12), (value_i, 18), (value_q, 18)]))
 
     # Send the last segment without gaps, the tightest job timing
     schedule = frame_cycles(rng, frames, 0.05, beats, restarts[-1])
@@ -172,9 +172,9 @@ def decimator_vectors(build, rng):
         stimulus.append(pack([(1, 1), (start, 1), (restart, 1), (antenna, 3),
                               (samples[antenna, frame], 18), (samples_q[antenna, frame], 18)]))
     write_words(build / "decimator_in.hex", stimulus, 42)
-    write_words(build / "decimator_out.hex", outputs, 51)
-    checked = sum(1 for word in outputs if word >> 50)
-    extremes = sum(1 for word in outputs if word >> 50 and ((word >> 18) & 0x3ffff) in (0x1ffff, 0x20000))
+    write_words(build / "decimator_out.hex", outputs, 52)
+    checked = sum(1 for word in outputs if word >> 51)
+    extremes = sum(1 for word in outputs if word >> 51 and ((word >> 18) & 0x3ffff) in (0x1ffff, 0x20000))
     print("decimator: %d checked outputs at the I limits" % extremes)
     return len(stimulus), len(outputs), checked
 
