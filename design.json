@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 35,
+    "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -76,7 +76,7 @@
       "+test=overload_crossing",
       "+test=overload_reset",
       "+test=capture_schedule",
-      "+test=capture_loss"
+      "+test=capture_loss,capture_gap,capture_dead"
     ]
   },
   "spec": "doc/specification.rst",

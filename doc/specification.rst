@@ -312,9 +312,9 @@ output ``m0 + s``, because its beat was missing on the frame that completes
 it. The place is decided at the latest when the decimator starts the frame
 that completes output ``m0 + s + 1``, 95 frames after the last beat that
 could have made output ``m0 + s``. If the output has not been written by
-then, the capture unit writes zero at the place in a cycle in which no
-decimator output arrives, and an output that would still arrive later is
-not stored. At frames of eight cycles or more every output leaves well
+then, the capture unit writes zero at the place in the next cycle in which
+no decimator output arrives, and an output that arrives after the zero
+write is not stored. At frames of eight cycles or more every output leaves well
 before its place is decided, since 95 frames take at least 760 cycles. The
 decimator's output index counts to 4,095, above the largest ``m = 2,399``
 of the window.

@@ -20,14 +20,16 @@ the exact return of the phase after 98,304 frames, the chain's droop
 (0.62 dB at 525 kHz) and alias rejection (67.4 dB), the group delay of 1,174
 input samples, the least SEQ_OFFSET of 1,248, the FFT's bin placement, the
 output bin order (finding R1), the capture window and the cyclic prefix
-(finding R2), saturation without wrap, the capture rule (each output from
-``m0`` to ``m0 + 1023`` at its own place, and zero where an antenna lacks
-it), outputs of
-an earlier schedule left out of the capture, the CIC dump after a lost frame
+(finding R2), saturation without wrap, the capture rule (an output that an
+antenna lacks leaves zero in its own place and moves no other sample),
+outputs of an earlier schedule left out of the capture, the CIC dump after a lost frame
 (equal to the 37-bit steps, and different from exact integers that never
 wrap), the reach of input before a restart into the outputs after a lost beat
 (outputs 29 to 52 of antenna 7 when output 28 is lost, and none when that
-input is zero), and the committed case files. Each check is also fed a
+input is zero), the two long losses of the testbench (antenna 7 lacks
+outputs 661 to 860 in one and every output from 520 on in the other, and
+neither spectrum changes with the input before the occasion start), and the
+committed case files. Each check is also fed a
 deliberately wrong input and must report a failure.
 
 The generator also writes the boundary case. Each antenna repeats a 48-frame
@@ -40,7 +42,8 @@ rounding of bin 419 lies on its boundary as well. A CIC fault that lowers one
 sum by a few units therefore moves bin 419 by one. The generator refuses a
 pattern that misses any of these boundaries or that the shifter does not
 reproduce exactly, and it was seen to refuse a level moved by one. The
-model's case-file test covers the workload and full-scale cases only.
+model's case-file tests cover the workload, full-scale, loss, gap and dead
+cases.
 
 Testbench
 =========
@@ -158,17 +161,33 @@ releases, ``s_axis_tready`` must rise with exactly the (``NCH`` + 7)th
        because the configuration has not yet arrived. The spectra are checked
        on 3,359 of the 3,360 beats.
      - 1,011,985
-   * - ``capture_loss``
-     - The workload input with SEQ_OFFSET 1,632 (``m0 = 28``), with zero
-       input before the occasion start. On frame 2,783, which completes
-       output 28, the eighth beat carries tag 1, so antenna 7 loses that
-       frame and must store outputs 29 to 1,052. The occasion must end within
-       200,000 cycles of its last sequence sample, every spectrum must match
-       the model bit for bit, and the next ``occ_start`` must be accepted.
-       The dump after the lost beat closes an interval of 48 frames, so its
-       comb output depends on every sample since the core reset, and the
-       zero input keeps that history equal to the model's.
-     - 959,861
+   * - ``capture_loss,capture_gap,capture_dead``
+     - Three occasions of the workload input in a row, each with its own
+       loss on antenna 7 (tag 1 in the eighth slot), then a fourth request,
+       which must be accepted. Each occasion must end within 200,000 cycles
+       of its last sequence sample, with OCC_COUNT counting it and BUSY
+       clear, and every spectrum must match the model bit for bit. The input
+       is zero before the first occasion.
+       In the first occasion (SEQ_OFFSET 1,632, ``m0 = 28``) antenna 7
+       loses frame 2,783, which completes output 28, so it stores zero at
+       ``s = 0`` and outputs 29 to 1,051 in their own places. The dump after
+       that lost beat closes an interval of 48 frames, so its comb output
+       depends on every sample since the core reset, and the zero input
+       keeps that history equal to the model's.
+       In the second (SEQ_OFFSET 1,344, ``m0 = 25``) antenna 7 loses frames
+       63,484 to 82,683, so it lacks outputs 661 to 860 and stores zeros at
+       ``s = 636`` to 835, and it ends as an occasion without the loss.
+       In the third (SEQ_OFFSET 1,536, ``m0 = 27``) antenna 7 loses every
+       frame from 49,990 to 22,400 frames past the last sequence sample, so
+       it lacks every output from 520 on and the capture ends by the
+       schedule, 279 cycles later than without the loss. The fourth request
+       comes while antenna 7 still loses its beats.
+       Both ranges start and end on one count modulo 24, so every CIC
+       interval of antenna 7 spans 24 kept frames, and these two occasions
+       do not depend on the input before their start. The bench also runs
+       each occasion alone (``+test=capture_gap``, for example), but the
+       three share one run, because sign-off allows twelve.
+     - 2,871,344
    * - ``overload_reset``
      - Every antenna at a level whose transient after an occasion start
        off the CIC schedule puts CIC outputs near full scale into the HB1
@@ -177,6 +196,15 @@ releases, ``s_axis_tready`` must rise with exactly the (``NCH`` + 7)th
        clean start. OVERLOAD must stay 0 after the reset. An HB1 even line
        that the reset leaves unflushed drives HB2 to full scale there.
      - 39,120
+
+The capture unit has a unit testbench, which ``make unit`` runs at both
+channel counts. It drives the decimator outputs and block pulses and checks
+that every place of every antenna is written exactly once with its output or
+with zero, that an antenna lacking its last output ends within 8 cycles of the
+block pulse of the next output, that an output arriving after its place was
+written with zero is not stored, that a block pulse of an earlier schedule
+decides nothing, and that zero writes go one per cycle, lowest channel and
+antenna first, in cycles without another buffer write.
 
 The counter crossing also has a unit testbench, which you run with ``make
 unit-counter``. It runs ``clk`` and ``pclk`` at 904.2 ps and 10 ns, drives the

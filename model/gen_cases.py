@@ -192,8 +192,9 @@ def main():
         print("ran occasion %s in %.1f s" % (case, time.time() - start))
         write_hex("%s_expected.hex" % case, pack(spectra[:, 0], spectra[:, 1]), 8)
 
-    # Write the spectra of the occasions on a new schedule and with a lost beat
-    for name, run in (("schedule", model.schedule_occasion), ("loss", model.loss_occasion)):
+    # Write the spectra of the occasions on a new schedule and with lost beats
+    for name, run in (("schedule", model.schedule_occasion), ("loss", model.loss_occasion),
+                      ("gap", model.gap_occasion), ("dead", model.dead_occasion)):
         start = time.time()
         spectra = run().reshape(-1, 2)
         print("ran occasion %s in %.1f s" % (name, time.time() - start))

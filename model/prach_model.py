@@ -386,25 +386,18 @@ def capture(y, seq_offset, present=None):
     """Buffer image with stored sample s at address bitrev10(s).
 
     y[..., m] is output m of the occasion's schedule, and present marks the
-    outputs that each antenna produced. An antenna stores its first 1,024
-    present outputs whose index is m0 or more, in order, so one that lacks an
-    output stores one more past m0 + 1023 for it.
+    outputs that each antenna produced. Stored sample s is y[..., m0 + s], or
+    zero where the antenna lacks that output, so a lacking output leaves its
+    own place at zero and moves no other sample.
     """
     first = first_capture(seq_offset)
     y = np.asarray(y)
-    if present is None:
-        samples = y[..., first:first + FFT_LENGTH]
-    else:
+    if y.shape[-1] < first + FFT_LENGTH:
+        raise ValueError("outputs up to %d, the window ends at m = %d" % (y.shape[-1] - 1, first + FFT_LENGTH - 1))
+    samples = y[..., first:first + FFT_LENGTH]
+    if present is not None:
         present = np.broadcast_to(np.asarray(present, dtype=bool), y.shape)
-        rows = y.reshape(-1, y.shape[-1])
-        marks = present.reshape(-1, y.shape[-1])
-        stored = []
-        for row, mark in zip(rows, marks):
-            taken = np.nonzero(mark[first:])[0][:FFT_LENGTH] + first
-            if len(taken) < FFT_LENGTH:
-                raise ValueError("only %d outputs from m0 = %d on" % (len(taken), first))
-            stored.append(row[taken])
-        samples = np.stack(stored).reshape(y.shape[:-1] + (FFT_LENGTH,))
+        samples = np.where(present[..., first:first + FFT_LENGTH], samples, 0)
     image = np.empty_like(samples)
     image[..., BITREVERSE] = samples
     return image
@@ -820,17 +813,17 @@ def schedule_occasion():
 #
 # The workload stimulus with SEQ_OFFSET 1,632 (m0 = 28) from an occasion
 # start on frame r = 0. On frame 2,783, which completes output 28, the
-# eighth beat carries tag 1, so antenna 7 loses that frame and stores
-# outputs 29 to 1,052. The input is zero before the occasion start, so the
-# filter state there equals that of frame 0 after a core reset. This
-# matters because the comb over the 48-frame interval after the lost beat
-# carries the integrators' whole history.
+# eighth beat carries tag 1, so antenna 7 loses that frame, stores zero at
+# s = 0 and outputs 29 to 1,051 at s = 1 to 1,023. The input is zero before
+# the occasion start, so the filter state there equals that of frame 0 after
+# a core reset. This matters because the comb over the 48-frame interval
+# after the lost beat carries the integrators' whole history.
 
 LOSS_CASE = {"seq_offset": 1632, "lost": ((output_frame(28), 7),)}
 
 
-def loss_stimulus(frames):
-    config = dict(CASES["workload"], seq_offset=LOSS_CASE["seq_offset"])
+def loss_stimulus(frames, seq_offset=LOSS_CASE["seq_offset"]):
+    config = dict(CASES["workload"], seq_offset=seq_offset)
     r = np.arange(frames)
     inputs = [stimulus(config, antenna, r) for antenna in range(ANTENNAS)]
     return np.stack([pair[0] for pair in inputs]), np.stack([pair[1] for pair in inputs])
@@ -838,6 +831,44 @@ def loss_stimulus(frames):
 
 def loss_occasion():
     case = LOSS_CASE
-    frames = occasion_frames(case["seq_offset"]) + DECIMATION * len(case["lost"])
+    frames = occasion_frames(case["seq_offset"])
     i, q = loss_stimulus(frames)
     return schedule_spectra(i, q, 0, CASES["workload"]["words"], case["seq_offset"], case["lost"])
+
+
+# Occasions whose antenna 7 loses a long run of frames
+#
+# Both use the workload stimulus from an occasion start on frame r = 0, and
+# antenna 7 loses every frame from the first to the last of the range. In
+# the gap case (m0 = 25) it lacks outputs 661 to 860, stored samples 636 to
+# 835. In the dead case (m0 = 27) the loss lasts 22,400 frames past the last
+# sequence sample, so antenna 7 lacks every output from 520 on and stores
+# zeros from s = 493. Both runs start and end on the same count modulo 24,
+# so every CIC interval of antenna 7 spans 24 kept frames and its outputs do
+# not depend on the input before the occasion start.
+
+GAP_CASE = {"seq_offset": 1344, "lost_frames": (63484, 82683)}
+DEAD_CASE = {"seq_offset": 1536, "lost_frames": (49990, 1536 + SEQUENCE_LENGTH - 1 + 22400)}
+
+
+def range_occasion(case, lead_i=None, lead_q=None):
+    """Output samples of a case with a lost range, after optional input frames ahead of the start."""
+    seq_offset = case["seq_offset"]
+    frames = occasion_frames(seq_offset)
+    i, q = loss_stimulus(frames, seq_offset)
+    lead = 0
+    if lead_i is not None:
+        lead = lead_i.shape[-1]
+        i = np.concatenate([lead_i, i], axis=-1)
+        q = np.concatenate([lead_q, q], axis=-1)
+    first, last = case["lost_frames"]
+    lost = [(lead + r, 7) for r in range(first, min(last, frames - 1) + 1)]
+    return schedule_spectra(i, q, lead, CASES["workload"]["words"], seq_offset, lost)
+
+
+def gap_occasion():
+    return range_occasion(GAP_CASE)
+
+
+def dead_occasion():
+    return range_occasion(DEAD_CASE)

@@ -347,24 +347,61 @@ def integer_phases(word, count):
     return np.array(phases)
 
 
+def shifting_capture(y, seq_offset, present):
+    """Capture by the first 1,024 present outputs from m0 on, for the bad-input test of the capture rule."""
+    first = model.first_capture(seq_offset)
+    stored = []
+    for row, mark in zip(y, present):
+        taken = np.nonzero(mark[first:])[0][:model.FFT_LENGTH] + first
+        stored.append(row[taken])
+    return bit_reversed(np.stack(stored))
+
+
 def check_capture_rule(capture):
-    y = np.arange(2 * 1200).reshape(2, 1200)
+    y = np.arange(1, 2 * 1200 + 1).reshape(2, 1200)
     first = model.first_capture(1632)
 
     # Every output present gives the plain window
     plain = capture(y, 1632, np.ones(y.shape, bool))
     window = np.array_equal(plain, bit_reversed(y[:, first:first + model.FFT_LENGTH]))
 
-    # Lacking m0 starts at m0 + 1, lacking m0 + 5 shifts the rest down by one
+    # Lack m0 and m0 + 1023 on antenna 0, m0 + 5 and outputs outside the window on antenna 1
     present = np.ones(y.shape, bool)
-    present[0, first] = False
+    present[0, [first, first + 1023]] = False
     present[1, first + 5] = False
+    present[1, :first] = False
+    present[1, first + 1025:] = False
     lossy = capture(y, 1632, present)
-    antenna0 = y[0, first + 1:first + 1 + model.FFT_LENGTH]
-    antenna1 = np.concatenate([y[1, first:first + 5], y[1, first + 6:first + 1 + model.FFT_LENGTH]])
-    shifted = np.array_equal(lossy, bit_reversed(np.stack([antenna0, antenna1])))
-    return window and shifted, "full window %s, lost outputs %s" % (
-        "plain" if window else "differs", "shift the later samples by one" if shifted else "stored wrongly")
+    samples = y[:, first:first + model.FFT_LENGTH].copy()
+    samples[0, [0, 1023]] = 0
+    samples[1, 5] = 0
+    kept = np.array_equal(lossy, bit_reversed(samples))
+    return window and kept, "full window %s, lacking outputs %s" % (
+        "plain" if window else "differs", "leave zeros in their own places" if kept else "stored wrongly")
+
+
+def check_lost_range(case):
+    """Outputs that antenna 7 lacks in a case with a lost range, and their independence of earlier input."""
+    seq_offset = case["seq_offset"]
+    first, last = case["lost_frames"]
+    frames = model.occasion_frames(seq_offset)
+    i, q = model.loss_stimulus(frames, seq_offset)
+    lost = [(r, 7) for r in range(first, min(last, frames - 1) + 1)]
+    _, _, present = model.schedule_outputs(i, q, 0, 20000, lost)
+    antennas, lacking = np.nonzero(~present)
+    m = np.arange(present.shape[1])
+    expected = m[(model.output_frame(m) >= first) & (model.output_frame(m) <= last)]
+    located = set(antennas.tolist()) == {7} and np.array_equal(lacking, expected)
+
+    # Put noise ahead of the start, off the CIC schedule
+    rng = np.random.default_rng(3)
+    lead_i = rng.integers(-9000, 9001, (model.ANTENNAS, 4321))
+    lead_q = rng.integers(-9000, 9001, (model.ANTENNAS, 4321))
+    alone = np.array_equal(model.range_occasion(case), model.range_occasion(case, lead_i, lead_q))
+    window = lacking[(lacking >= model.first_capture(seq_offset))] - model.first_capture(seq_offset)
+    return located and alone, "antenna 7 lacks outputs %d to %d (stored samples %d to %d), spectra %s by earlier input" % (
+        lacking.min(), lacking.max(), window.min(), min(window.max(), model.FFT_LENGTH - 1),
+        "unchanged" if alone else "changed")
 
 
 def check_schedule(outputs):
@@ -548,6 +585,16 @@ class ModelTest(unittest.TestCase):
     def test_21_loss_history(self):
         self.report("loss history", check_loss_history(model.schedule_outputs))
 
+    def test_22_gap(self):
+        self.report("gap", check_lost_range(model.GAP_CASE))
+
+    def test_23_dead(self):
+        self.report("dead", check_lost_range(model.DEAD_CASE))
+
+    def test_24_loss_files(self):
+        spectra = {"loss": model.loss_occasion(), "gap": model.gap_occasion(), "dead": model.dead_occasion()}
+        self.report("loss files", check_expected(spectra))
+
     def test_17_bad_inputs(self):
         real, imag = workload_transform()
         wrong_order = model.spectrum(real, imag, order=np.arange(model.SUBCARRIERS))
@@ -571,12 +618,16 @@ class ModelTest(unittest.TestCase):
             ("overload files", check_overload_files({"overload_expected.hex": gen_cases.overload_case_words()[::-1]})),
             ("transients", check_transients((2039,), (2015,))),
             ("capture rule", check_capture_rule(lambda y, offset, present: model.capture(y, offset))),
+            ("capture rule", check_capture_rule(shifting_capture)),
             ("schedule", check_schedule(lambda i, q, restart, word, lost=():
                                         model.schedule_outputs(i, q, restart, word))),
             ("lost dump", check_lost_dump(unwrapped_dumps)),
             ("loss history", check_loss_history(lambda i, q, restart, word, lost:
                                                 model.schedule_outputs(i[:, restart:], q[:, restart:], 0, word,
                                                                        [(frame - restart, antenna) for frame, antenna in lost]))),
+            ("gap", check_lost_range(dict(model.GAP_CASE, lost_frames=(63485, 82683)))),
+            ("dead", check_lost_range(dict(model.DEAD_CASE, lost_frames=(49990, 99000)))),
+            ("loss files", check_expected({"gap": model.dead_occasion()})),
         ]
         missed = [name for name, (passed, _) in bad if passed]
         print("%-14s %s: %d of %d checks reject their bad input%s" % (

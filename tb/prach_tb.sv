@@ -59,6 +59,17 @@ module prach_tb;
     localparam integer LOSS_FRAME = 2783;
     localparam integer DRAIN_LIMIT = 200000;
 
+    // Frames of the capture_gap and capture_dead runs on which antenna 7 loses its beat, counted from the
+    // occasion start
+    // Each range starts and ends on one count modulo 24, so antenna 7's later outputs do not depend on the
+    // input before the occasion start, and the runs can follow other occasions.
+    localparam integer GAP_OFFSET = 1344;
+    localparam integer GAP_FIRST = 63484;
+    localparam integer GAP_LAST = 82683;
+    localparam integer DEAD_OFFSET = 1536;
+    localparam integer DEAD_FIRST = 49990;
+    localparam integer DEAD_LAST = DEAD_OFFSET + PERIOD_SAMPLES - 1 + 22400;
+
     // Source of the overload_reset run, found with the model
     // The level puts CIC outputs 519,794 and 522,348 into the HB1 even lines at the restart, and the square
     // wave after the reset keeps every stage below 74,000 at HB2 from a clean start.
@@ -220,6 +231,9 @@ module prach_tb;
     integer occasion_requests = 0;
     longint last_sequence_frame = 0;
     longint last_sample_cycle = -1;
+    longint start_frame_number = -1;
+    longint lost_from = -1;
+    longint lost_to = -1;
 
     // Table and pulse sources
     integer source_mode = SOURCE_CASE;
@@ -242,6 +256,7 @@ module prach_tb;
     reg     held_request = 1'b0;
     reg     held_processed = 1'b0;
     integer held_tag = 0;
+    reg     held_eighth = 1'b0;
     reg [7:0] alternating = 8'd0;
     longint alternating_from [0:7];
     longint alternating_to [0:7];
@@ -525,14 +540,14 @@ module prach_tb;
     endfunction
 
     // Record the times of a transfer on the sample stream
-    task automatic record_transfer(input integer tag, input reg processed);
+    task automatic record_transfer(input integer tag, input reg processed, input reg eighth);
         if (tag == 0 && frame_number >= 0 && frame_number < OVERLOAD_FRAMES)
             frame_accept_ps[frame_number] = now_ps() + clk_low_ps;
         if (processed && frame_number == pulse_frame && pulse_antennas[tag % 8]) begin
             beat_accept_ps[tag % 8] = now_ps() + clk_low_ps;
             beat_accept_frame[tag % 8] = frame_number;
         end
-        if (tag == 7 && frame_index == last_sequence_frame)
+        if (eighth && frame_index == last_sequence_frame)
             last_sample_cycle = cycle;
     endtask
 
@@ -547,6 +562,7 @@ module prach_tb;
         reg valid;
         reg request;
         reg processed;
+        reg eighth;
         reg [31:0] data;
         integer tag;
         ready = s_axis_tready;
@@ -557,7 +573,7 @@ module prach_tb;
                 return;
             beat_held = 1'b0;
             occ_start = held_request;
-            record_transfer(held_tag, held_processed);
+            record_transfer(held_tag, held_processed, held_eighth);
             return;
         end
 
@@ -588,6 +604,8 @@ module prach_tb;
                     frame_idle = pulse_idle;
                 if (frame_number == extra_frame)
                     frame_length = 9 + extra_cycles;
+                if (lost_from >= 0 && frame_number >= lost_from && frame_number <= lost_to)
+                    fault = FAULT_LAST_TAG;
             end
         end
 
@@ -609,8 +627,11 @@ module prach_tb;
         end
         if (fault == FAULT_TAG && position == 3)
             tag = 5;
-        if (fault == FAULT_LAST_TAG && position == 7)
+        eighth = (tag == 7);
+        if (fault == FAULT_LAST_TAG && position == 7) begin
             tag = 1;
+            eighth = 1'b1;
+        end
         if (fault == FAULT_STRAY_BEAT && position == 3)
             request = 1'b1;
         if (fault == FAULT_STRAY_IDLE && position == 8)
@@ -619,6 +640,7 @@ module prach_tb;
             request = 1'b1;
             occasion_requests = occasion_requests - 1;
             frame_index = 0;
+            start_frame_number = frame_number;
             silent_until_start = 1'b0;
         end
         if (position == 0 && accept && rst_n && request_frame >= 0 && frame_number == request_frame) begin
@@ -648,9 +670,10 @@ module prach_tb;
             held_request = request;
             held_processed = processed;
             held_tag = tag;
+            held_eighth = eighth;
             occ_start = 1'b0;
         end else if (valid && ready) begin
-            record_transfer(tag, processed);
+            record_transfer(tag, processed, eighth);
         end
 
         if (position == 0)
@@ -2411,19 +2434,43 @@ module prach_tb;
         recover_after_reset("core reset (80 cycles, with the last beat offered)");
     endtask
 
-    // Occasion whose antenna 7 loses the frame of output m0
-    task automatic run_capture_loss;
+    // Wait for the last beat, checking the end at most DRAIN_LIMIT cycles after the last sequence sample
+    task automatic wait_drain(input integer count, input [31:0] sticky, output reg ended);
         longint waited;
-        cycle_limit = (nch == 2) ? 1400000 : 1300000;
+        wait_frame_index(last_sequence_frame + 1);
+        while (occasions_received < count && cycle - last_sample_cycle < DRAIN_LIMIT)
+            @(negedge clk);
+        waited = cycle - last_sample_cycle;
+        ended = occasions_received >= count;
+        if (!ended) begin
+            expect_counters(count, 0, $sformatf("%0d cycles after the last sequence sample", waited));
+            expect_status(BUSY, 0, $sformatf("%0d cycles after the last sequence sample", waited));
+            return;
+        end
+        note($sformatf("output ended %0d cycles after the last sequence sample", waited));
+        wait_pclk(6);
+        expect_counters(count, 0, "after the occasion");
+        expect_status(STICKY | BUSY, sticky, "after the occasion");
+    endtask
+
+    task automatic begin_capture_occasion(input integer offset, input string name, input integer count);
+        cycle_limit = cycle + ((nch == 2) ? 1400000 : 1300000);
         check_peaks = 1'b1;
-        seq_offset = LOSS_OFFSET;
+        spectrum_summary = 1'b1;
+        seq_offset = offset;
         last_sequence_frame = seq_offset + PERIOD_SAMPLES - 1;
         configure();
+        load_expected(name);
+        occasions_expected = count;
+        start_occasion("occasion");
+        expect_counters(count - 1, 0, "occasion accepted");
+    endtask
+
+    // Occasion whose antenna 7 loses the frame of output m0
+    task automatic loss_occasion(input integer count, output reg ended);
+        begin_capture_occasion(LOSS_OFFSET, "loss", count);
         fault_frame = LOSS_FRAME;
         fault_frame_kind = FAULT_LAST_TAG;
-        occasions_expected = 1;
-        start_occasion("occasion");
-        expect_counters(0, 0, "occasion accepted");
 
         // Tag 1 in the eighth slot of the frame of output m0
         wait_frame_index(LOSS_FRAME + 10);
@@ -2432,26 +2479,81 @@ module prach_tb;
         clear_sticky();
         note($sformatf("antenna 7 lost frame %0d, which completes output %0d", LOSS_FRAME, seq_offset / 96 + 11));
 
-        // End within the drain limit
-        wait_frame_index(last_sequence_frame + 1);
-        while (occasions_received < 1 && cycle - last_sample_cycle < DRAIN_LIMIT)
-            @(negedge clk);
-        waited = cycle - last_sample_cycle;
-        if (occasions_received < 1) begin
-            expect_counters(1, 0, $sformatf("%0d cycles after the last sequence sample", waited));
-            expect_status(BUSY, 0, $sformatf("%0d cycles after the last sequence sample", waited));
-            return;
-        end
-        note($sformatf("output ended %0d cycles after the last sequence sample", waited));
-        wait_pclk(6);
-        expect_counters(1, 0, "after the occasion");
-        expect_status(STICKY | BUSY, 0, "after the occasion");
-
-        // Accept the next occasion
-        start_occasion("next occasion");
-        expect_counters(1, 0, "next occasion accepted");
-        expect_status(STICKY, 0, "next occasion accepted");
+        wait_drain(count, 0, ended);
     endtask
+
+    // Occasion whose antenna 7 loses frames first to last, counted from its start
+    task automatic range_occasion(input integer offset, input string name, input longint first, input longint last,
+                                  input integer count, output reg ended);
+        reg past;
+        begin_capture_occasion(offset, name, count);
+        lost_from = start_frame_number + first;
+        lost_to = start_frame_number + last;
+        past = last > last_sequence_frame;
+        note($sformatf("m0 %0d, antenna 7 loses frames %0d to %0d (outputs %0d to %0d)", seq_offset / 96 + 11,
+                       first, last, first / 96, (last - 95) / 96));
+
+        // Tag 1 in the eighth slot of every lost frame
+        wait_frame_index(first + 10);
+        expect_status(STICKY | BUSY, TAG_ERR | BUSY, "tag errors from the first lost frame on");
+        if (!past) begin
+            wait_frame_index(last + 10);
+            clear_sticky();
+            note("antenna 7 sends its beats again");
+        end
+
+        wait_drain(count, past ? TAG_ERR : 32'd0, ended);
+    endtask
+
+    // Occasions of the capture runs in the order named, then one more that must be accepted
+    // Only the capture_loss occasion depends on the input before its start, so it can only come first,
+    // when the source is silent until the start.
+    task automatic run_capture_losses;
+        string name;
+        integer count;
+        integer cut;
+        reg ended;
+        count = 0;
+        cut = 0;
+        while (cut < test_name.len()) begin
+            name = "";
+            while (cut < test_name.len() && test_name[cut] != ",") begin
+                name = {name, test_name.substr(cut, cut)};
+                cut = cut + 1;
+            end
+            cut = cut + 1;
+            count = count + 1;
+            note($sformatf("occasion %0d: %s", count, name));
+            if (name == "capture_loss" && count == 1)
+                loss_occasion(count, ended);
+            else if (name == "capture_gap")
+                range_occasion(GAP_OFFSET, "gap", GAP_FIRST, GAP_LAST, count, ended);
+            else if (name == "capture_dead")
+                range_occasion(DEAD_OFFSET, "dead", DEAD_FIRST, DEAD_LAST, count, ended);
+            else begin
+                fail({"no capture occasion ", name, " at this place"});
+                ended = 1'b0;
+            end
+            if (!ended)
+                return;
+        end
+
+        // Accept the next occasion, while antenna 7 may still lose its beats
+        start_occasion("next occasion");
+        expect_counters(count, 0, "next occasion accepted");
+        expect_status(frame_number <= lost_to ? STICKY & ~TAG_ERR : STICKY, 0, "next occasion accepted");
+        note($sformatf("occasion %0d accepted", count + 1));
+    endtask
+
+    // Runs of occasions with lost beats, named alone or in a list such as capture_loss,capture_gap
+    function automatic reg capture_losses;
+        string first;
+        integer cut;
+        first = "";
+        for (cut = 0; cut < test_name.len() && test_name[cut] != ","; cut = cut + 1)
+            first = {first, test_name.substr(cut, cut)};
+        return first == "capture_loss" || first == "capture_gap" || first == "capture_dead";
+    endfunction
 
     // Main sequence
     initial begin
@@ -2468,8 +2570,6 @@ module prach_tb;
         select_case(test_name == "backpressure" ? "fullscale" : "workload");
         if (test_name == "capture_schedule")
             load_expected("schedule");
-        else if (test_name == "capture_loss")
-            load_expected("loss");
         else
             load_expected(test_name == "backpressure" ? "fullscale" : "workload");
         load_occasion_overload(test_name == "backpressure" ? "fullscale" : "workload");
@@ -2493,11 +2593,12 @@ module prach_tb;
             source_mode = SOURCE_NOISE;
         end
 
-        // Send zeros until the capture_loss occasion starts
-        // The dump after the lost beat closes an interval of 48 frames, so the
-        // comb no longer cancels the integrators' growth and its output depends
-        // on every sample since the core reset, which the case leaves at zero.
-        if (test_name == "capture_loss")
+        // Send zeros until the first capture occasion starts
+        // The dump after the lost beat of capture_loss closes an interval of
+        // 48 frames, so the comb no longer cancels the integrators' growth and
+        // its output depends on every sample since the core reset, which the
+        // case leaves at zero.
+        if (capture_losses())
             silent_until_start = 1'b1;
 
         if (test_name == "occasions") begin
@@ -2525,8 +2626,8 @@ module prach_tb;
                 run_overload_reset();
             else if (test_name == "capture_schedule")
                 run_capture_schedule();
-            else if (test_name == "capture_loss")
-                run_capture_loss();
+            else if (capture_losses())
+                run_capture_losses();
             else
                 fail({"unknown test ", test_name});
         end
