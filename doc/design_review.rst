@@ -461,3 +461,16 @@ from which the block is now implemented.
        ``rst_n`` low; ``backpressure`` resets the core under a held beat
        and ``capture_schedule`` under one being accepted, and both fail on
        release 1.3 (CI on 60e07d3)
+   * - R32
+     - An antenna whose beats go missing inside the window makes fewer
+       outputs, and the capture waited for 1,024 of them: 200 lost outputs
+       ended the occasion after 230,754 cycles, and a loss that lasts keeps
+       BUSY set and drops every request until a core reset.
+     - serious
+     - Each output goes to its own place, a lacking place is written with
+       zero once the frame completing the next output starts, and each
+       antenna ends when its 1,024 places are written, so the capture ends
+       by the schedule.
+     - ``capture_loss,capture_gap,capture_dead`` (200 outputs lost inside
+       the window, and a loss past the drain limit), failing on the
+       previous capture rule; the capture unit's testbench
