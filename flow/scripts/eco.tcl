@@ -52,6 +52,112 @@ foreach net [$block getNets] {
     set pins_before([$net getName]) [net_pins $net]
 }
 
+# Split the nets whose far loads read a slow edge on the extraction
+# A net's detailed route can give far loads a much slower edge than the
+# estimates that placement and global route repair on: on signoff-11 the
+# 116 loads of place8588 (BUFx10, a twiddle index bit of the butterfly)
+# spread over 18 x 8 um read 110 ps at the driver, 145 ps at the far loads
+# on the placement estimate and up to 412 ps in sign-off, against the
+# library's limit of 320 ps, over 126 um of wire on M2 to M5. Resizing the
+# driver does not help a slow wire. The loads of each net over
+# split_slew are halved by place, across the longer side, into groups of
+# at most split_loads; the group nearest the driver stays on it, and every
+# other group gets a buffer at its centre. The new nets are timed without
+# their wires in this round and extracted in the next.
+proc timing_pin {iterm} {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1} {
+        error "no single timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $pin
+}
+proc pin_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+set split_slew 280.0
+set split_loads 32
+set split_master BUFx6f_ASAP7_75t_L
+proc load_groups {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $items]
+    set cut [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] [load_groups [lrange $sorted $cut end] $size]]
+}
+proc split_slow_nets {limit size master prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    set buffers 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL}} {
+            continue
+        }
+        set driver ""
+        set items {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [timing_pin $iterm]
+            set worst [expr {max($worst, [pin_slew $pin])}]
+            lassign [$iterm getAvgXY] found x y
+            lappend items [list $pin $x $y]
+        }
+        if {$worst <= $limit || $driver eq ""} {
+            continue
+        }
+        if {[llength $items] < 2} {
+            puts [format "ECO: %s reads %.1f ps at its only load, left for sign-off" [$net getName] $worst]
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        set groups [load_groups $items [expr {min($size, max(1, [llength $items] / 2))}]]
+        set nearest ""
+        set best ""
+        foreach group $groups {
+            set cx [expr {[::tcl::mathop::+ 0.0 {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+            set cy [expr {[::tcl::mathop::+ 0.0 {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+            set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $group
+            }
+        }
+        set added 0
+        foreach group $groups {
+            if {$group eq $nearest} {
+                continue
+            }
+            set cx [expr {[::tcl::mathop::+ 0.0 {*}[lmap item $group {lindex $item 1}]] / [llength $group] / $dbu}]
+            set cy [expr {[::tcl::mathop::+ 0.0 {*}[lmap item $group {lindex $item 2}]] / [llength $group] / $dbu}]
+            set name ${prefix}_[expr {$buffers + $added}]
+            insert_buffer -buffer_cell $master -load_pins [lmap item $group {lindex $item 0}] \
+                -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
+            incr added
+        }
+        puts [format "ECO: %s split, %d loads up to %.1f ps into %d groups, %d buffers" [$net getName] [llength $items] $worst [llength $groups] $added]
+        incr split
+        incr buffers $added
+    }
+    if {$buffers > 0} {
+        global_connect
+    }
+    return [list $split $buffers]
+}
+lassign [split_slow_nets $split_slew $split_loads $split_master split_$stage] split_nets split_buffers
+puts "ECO: $split_nets nets over $split_slew ps split with $split_buffers buffers"
+report_slack "Slack after splitting slow nets"
+
 # Apply the edits
 # ECO_EDITS names a Tcl file of hand edits (insert_buffer, replace_cell and
 # the like). Without it the round repairs setup, then hold with margin.
@@ -121,11 +227,7 @@ proc worst_load_slew {inst} {
             if {![$load isInputSignal]} {
                 continue
             }
-            set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
-            if {[llength $pin] != 1} {
-                error "no single timing pin for [[$load getInst] getName]/[[$load getMTerm] getName]"
-            }
-            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            set worst [expr {max($worst, [pin_slew [timing_pin $load]])}]
         }
     }
     return $worst

@@ -17,6 +17,19 @@ proc clock_window {} {
     return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# Top of the window that a delayed clock pin may reach
+# A move keeps the window of the tree's arrivals, and it never takes a pin
+# past the insertion limit of the core clock (350 ps from the pin,
+# Requirements, Targets) less 10 ps. The moves' own checks allow 25 ps for
+# a delay buffer and its wire, but in sign-off of signoff-11 such a stage
+# read up to 29 ps at SS, and two delays stacked in the first and second
+# rounds (clock_skew_3 above a leaf, clock_skew_350 above one flop) took
+# u_fft.u_butterfly.stage1_br_wi_high[26] to 359.7 ps, past the limit.
+set ::clock_insertion_cap 340.0
+proc window_top {} {
+    return [expr {min([lindex $::clock_window 1], $::clock_insertion_cap)}]
+}
+
 proc clock_arrival {iterm} {
     return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
@@ -177,7 +190,7 @@ proc delay_capture_leaves {setup_margin hold_margin rounds} {
             # delayed leaves of the SRAM write data and the butterfly sums
             # reached 438.6 ps at SS, 8.1 ps past the window's 430.5 ps, and
             # the skew 82.5 ps (limit 80)
-            if {$latest eq "" || $latest + $step + 5.0 > [lindex $::clock_window 1]} {
+            if {$latest eq "" || $latest + $step + 5.0 > [window_top]} {
                 continue
             }
             insert_clock_delay $input $master
@@ -385,7 +398,7 @@ proc move_failing_flops {limit setup_margin rounds} {
             if {$room eq "" || $room < $step} {
                 continue
             }
-            if {[clock_arrival [$flop findITerm CLK]] + $step + 5.0 > [lindex $::clock_window 1]} {
+            if {[clock_arrival [$flop findITerm CLK]] + $step + 5.0 > [window_top]} {
                 continue
             }
             insert_clock_delay [$flop findITerm CLK] $master
