@@ -171,6 +171,9 @@ if {$edits ne ""} {
     puts "ECO edits: early launch and late capture clocks, then timing repair"
     source flow/scripts/useful_skew.tcl
     set ::skew_index 0
+    set ::own_feed_index 0
+    puts "ECO: [feed_late_gates [expr {$::clock_insertion_cap + 5.0}] 70.0] clock gates with a pin over [expr {$::clock_insertion_cap + 5.0}] ps given a feed buffer of their own"
+    report_slack "Slack after feeding late clock gates"
     set ::clock_window [clock_window]
     puts [format "ECO: latest clock arrivals from %.1f to %.1f ps, kept by every single-flop move" {*}$::clock_window]
 

@@ -107,6 +107,90 @@ proc insert_clock_delay {input master} {
     [$buffer findITerm A] connect $upstream
 }
 
+# Give each clock gate with a pin over the limit a feed buffer of its own
+# Every gate hangs on a feed buffer that drives up to four gates within
+# 40 um. On signoff-11's 6_final the latest clock pins were the 880 flops of
+# HB2 antenna 6's odd delay line, placed over 100 x 180 um: the gate stood
+# among them, 114 um of M6 and M7 from its northmost branch buffer, and
+# that wire took the north branches 19 to 28 ps after the others, to
+# 352.1 ps at SS against the limit of 350 ps. A larger branch or leaf
+# buffer only slowed the gate's net (357.4 ps with a BUFx24 branch, on the
+# extraction), and the gate fed straight from its feed buffer's input net
+# came 36 ps earlier, taking the skew to 78.6 ps against 80. A BUFx8 of its
+# own on that net, at the gate, took its clock input from 199.6 to
+# 189.7 ps, its latest pin under 343.8 ps, the latest of the block, and the
+# skew to 52.9 ps. A move that takes the skew past skew_cap is undone.
+proc latest_gate_pins {limit} {
+    set gates {}
+    foreach pin [all_registers -clock_pins -clock clk] {
+        if {[get_property $pin arrival_max_rise] <= $limit} {
+            continue
+        }
+        set net [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+        set net [$net getNet]
+        for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                lappend gates $inst
+                break
+            }
+            if {![string match BUF* $master]} {
+                break
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    return [lsort -unique $gates]
+}
+proc clock_skew_now {} {
+    lassign [clock_window] early late
+    return [expr {$late - $early}]
+}
+proc feed_late_gates {limit skew_cap} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+    set moved 0
+    foreach gate [latest_gate_pins $limit] {
+        set clock_input [$gate findITerm CLK]
+        set feed_net [$clock_input getNet]
+        set feed [$feed_net getFirstOutput]
+        if {$feed eq "NULL" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} {
+            puts "ECO: [$gate getName] has no feed buffer, left as it is"
+            continue
+        }
+        set upstream [[[$feed getInst] findITerm A] getNet]
+        set before [clock_arrival $clock_input]
+        set name clock_gate_own_feed_[incr ::own_feed_index]
+        lassign [$clock_input getAvgXY] found x y
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set own_net [odb::dbNet_create $block ${name}_net]
+        $own_net setSigType CLOCK
+        $clock_input disconnect
+        $clock_input connect $own_net
+        [$buffer findITerm Y] connect $own_net
+        [$buffer findITerm A] connect $upstream
+        set skew [clock_skew_now]
+        if {$skew > $skew_cap} {
+            $clock_input disconnect
+            $clock_input connect $feed_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $own_net
+            puts [format "ECO: %s kept on its feed buffer, a feed of its own gave %.1f ps of skew" [$gate getName] $skew]
+            continue
+        }
+        puts [format "ECO: %s on %s from %s, its clock input from %.1f to %.1f ps, skew %.1f ps" [$gate getName] $name [$upstream getName] $before [clock_arrival $clock_input] $skew]
+        incr moved
+    }
+    return $moved
+}
+
 # Delay the clock of leaves that capture failing setup paths
 # A leaf buffer gets one SLVT delay buffer ahead of its input when every
 # flop on the leaf can afford 20 ps, more than the buffer's delay at either
