@@ -117,9 +117,11 @@ proc insert_clock_delay {input master} {
 # buffer only slowed the gate's net (357.4 ps with a BUFx24 branch, on the
 # extraction), and the gate fed straight from its feed buffer's input net
 # came 36 ps earlier, taking the skew to 78.6 ps against 80. A BUFx8 of its
-# own on that net, at the gate, took its clock input from 199.6 to
-# 189.7 ps, its latest pin under 343.8 ps, the latest of the block, and the
-# skew to 52.9 ps. A move that takes the skew past skew_cap is undone.
+# own on that net, at the gate, keeps the skew: it drives one clock pin
+# instead of four gates, and on the extraction of the first round's routed
+# result (run eco-11) the gate's clock input read 197.8 ps and the latest
+# pin 349.0 ps, the skew 56.9 ps. A move that takes the skew past skew_cap
+# is undone.
 proc latest_gate_pins {limit} {
     set gates {}
     foreach pin [all_registers -clock_pins -clock clk] {
