@@ -16,11 +16,14 @@
 #     round's margin after the step;
 #   - the net above the leaf is not earlier than the latest clock arrival
 #     less the specification's skew limit (80 ps at SS) and a margin of
-#     10 ps;
-#   - the flop lies within 20 um of that net's driver. The first round's
+#     5 ps (with 10 ps, on the second round's extraction of run eco-11 the
+#     CIC read flops' leaf inputs at 275.7 ps stood under the floor of
+#     279.2 ps, the latest pin being 349.2 ps, and no flop moved);
+#   - the flop lies within 25 um of that net's driver. The first round's
 #     moves keep 15 um, after 11 flops taken onto nets that already drove
 #     ten leaves read 93.2 ps of clock slew at TT (signoff-3); a single
-#     flop 16 um away adds one short branch.
+#     flop 16 to 23 um away adds one short branch (u_cic.read3_i[1] and
+#     [2] in run eco-11).
 # Hold is then repaired with the third round's margin, keeping a setup
 # margin, and no other cell changes.
 
@@ -29,9 +32,9 @@ source flow/scripts/useful_skew.tcl
 set launch_limit 10.0
 set launch_setup_margin 10.0
 set launch_step 20.0
-set launch_reach 20.0
+set launch_reach 25.0
 set launch_skew_limit 80.0
-set launch_skew_margin 10.0
+set launch_skew_margin 5.0
 set launch_hold_margin 12.0
 set launch_hold_setup_margin 5.0
 

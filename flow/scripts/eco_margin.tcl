@@ -12,7 +12,12 @@
 # for setup, then hold repair. Its edits are few, so its routing moves
 # little; the guard covers what it does move.
 
+# The round sizes for setup with 30 ps of margin, since the nets that
+# sizing changes are timed without their wires until the next extraction:
+# on signoff-11's 6_final the second round's sizing read +7.0 ps in its
+# view and -15.1 ps on its extraction, on the long nets of the CIC
+# integrator carry chains (run eco-11).
 set eco2_label ECO3
-set eco2_setup_margin 10.0
+set eco2_setup_margin 30.0
 set eco2_hold_margin 12.0
 source flow/scripts/eco_hold.tcl
