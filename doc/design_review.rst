@@ -399,7 +399,7 @@ Release 1.3
 ===========
 
 These cases were worked through release 1.3's RTL. The fixes are in the RTL
-from which the block is now implemented.
+of release 1.4, implemented from synthesis and signed off in run signoff-12.
 
 .. list-table::
    :header-rows: 1

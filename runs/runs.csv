@@ -44,3 +44,4 @@ eco-10,6_eco3.odb,6_eco3,-18.65,,9.25,0,0,,ECO rounds by hand on signoff-9 6_fin
 signoff-10,6_eco4.odb,signoff,-1.73,,3.21,0,0,15595,make signoff SIGNOFF_ARGS=--record on a clean clone of c20cc44 in an empty folder; fast-forwarded to 6025f4b after 6_eco and to 1a307a9 and 5f833d2 after 6_eco3 with every finished stage kept by hash; stages to 6_final equal to signoff-9; rounds routed in sessions of their own (DRT-1231 in the first round routed clean in a second session); extracted -19.5 -0.2 and -5.0 ps SS after rounds 1 to 3; fourth round moved 3 launching flops: -1.73 ps SS and +3.21 ps hold FF on its own extraction (CIC integrator2_q[36] of antenna 4 from u_cic.read2_q[1]); latest clock pin 349.1 ps; SIGNOFF FAIL: 27 passed; electrical failed (16 to 22 pins over the 320 ps slew limit on net7098 of 69 loads); slack open (-1.73 ps at SS); every own check passed; not signed off
 signoff-11,6_eco4.odb,signoff,15.17,,12.03,0,,15790,make signoff SIGNOFF_ARGS=--record on a clean clone of fcbe369 (capture rule of zeros and slew margins) in an empty folder; 82745 synth cells; SS setup -26.1 ps on 6_final then +5.3 +11.9 +11.7 ps before rounds 2 to 4 in their views; sign-off setup +15.2 ps and hold +12.0 ps; SIGNOFF FAIL: 23 passed; bench coverage mutants gatesim failed on capture_loss only because the clone held the testbench of before 7103d21; slack failed only on the stale prach:slack row; electrical open (71 pins over 320 ps); clock report FAIL at SS (359.7 ps against 350 after the rounds moves; 352.1 ps already on 6_final); TT FF clock reports and every other own check passed; not signed off
 eco-11,6_eco3.odb,6_eco3,-15.1,,10.0,0,,,ECO rounds by hand on signoff-11 6_final at ec768b4 on 6 threads: round 1 split 4 slow nets with 7 buffers (net8588 435.8 ps) and gave HB2 antenna 6 odd gate a BUFx8 feed; no load over 320 ps and latest clock pin 349.0 ps on round 1 extraction; setup -10.8 ps SS on round 1 extraction and -15.1 ps on round 2 (CIC integrator3/4_i[36]); round 4 not run (stopped after the machine ran out of memory beside signoff-12)
+signoff-12,6_eco4.odb,signoff,3.66,,9.73,0,0,15771,make signoff SIGNOFF_ARGS=--record on a clean clone of cf02936 in an empty folder fast-forwarded to c659651 before the stages that changed (restarted in the same folder after the first round router was killed out of memory; stages to 6_final kept by hash); 82745 synth cells; 6_final -26.1 ps SS; extractions -10.8 -15.1 -1.6 ps before rounds 2 to 4; slow-net split of net8588 and 3 more nets; HB2 antenna 6 odd gate own feed; 4 launching flops advanced in round 4; SIGNOFF PASS 29 passed; setup +3.7 ps SS hold +9.7 ps FF; latest clock pin 349.1 ps skew 75.8 ps SS; release 1.4
